@@ -1,0 +1,118 @@
+=============================
+Quetzal-MUX integration notes
+=============================
+
+The baseband SoC carries two copies of ``qmux``, one for each downlink carrier group.
+The copies are identical and share no state. Each has its own pins, clocks, resets, memories and registers, and neither sees the other's traffic.
+You give each copy its own MAC scheduler grant port, DMA port, encoder links and register base address.
+The ID register reads the same in both copies, so software tells them apart by address.
+
+One set of hand-off views serves both copies: GDS, LEF, Liberty, netlist, SPEF and SDC.
+The SRAM macros have a typical timing view only, so the timing of every path through a macro in the Liberty view is an estimate, and the SDC derates the macros by 10%.
+
+Port timing
+===========
+
+The SoC side of every port may use the share of the clock period given below, and the block closes the rest.
+The constraints model each input as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 38
+
+   * - Interface
+     - Clock
+     - External share
+     - External time
+   * - Grant port
+     - ``core_clk``
+     - 40%
+     - 377 ps
+   * - DMA port
+     - ``core_clk``
+     - 45%
+     - 424 ps
+   * - Encoder links, both ways
+     - ``core_clk``
+     - 65%
+     - 613 ps
+   * - Register port
+     - ``cfg_clk``
+     - 50%
+     - 2.5 ns
+   * - Scan ports (shift mode)
+     - shift clock
+     - 40%
+     - 4 ns
+
+The grant and DMA ports are on the west edge, the encoder links on the east edge and the register port, clocks, resets and scan ports on the north edge.
+
+Encoder repeater channel
+------------------------
+
+The encoder sits across the die behind a repeater channel, and the top does not retime it.
+The 65% budget leaves 330 ps inside the block on each encoder port.
+To keep within it, each lane's output register lies within about 20 um of its east pins, and ``encN_ready`` drives only that register's load enable and the read side of the lane's output buffer.
+The pins are in lane order from north to south, lanes 0 and 1 on the north part of the east edge and lanes 2 and 3 on the south part.
+
+An extra register stage in the channel is not allowed in the base design.
+It depends on Change A of the B1 stepping (section B1 stepping).
+
+Clocks and resets
+=================
+
+``core_clk`` runs at 1.06 GHz (943 ps) and ``cfg_clk`` at 200 MHz (5 ns), asynchronous to each other.
+Both clocks must run whenever either reset pin is low, because the resets are synchronous inside the block and the bridge passes its reset through both domains.
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low.
+Hold each one low for at least two periods of its own clock so that it is seen.
+A domain leaves reset at the second edge of its clock after the pin rises, and the register port stays in reset for two ``core_clk`` and two ``cfg_clk`` edges more.
+
+The requester on the register port must share ``cfg_rst_n``.
+A request that the block took before a cfg reset and that is held high across it is not performed again, so a requester with a reset of its own could wait for an acknowledge that never comes.
+
+A reset of the core domain alone drops any block in progress, and that block never gets its end beat.
+The encoder must discard a block whose end beat is missing when the next start beat arrives on the same link.
+The DMA source and the MAC scheduler see ``dma_ready`` and ``grant_ready`` low while the core domain is in reset.
+Grants taken before the reset are lost and must be offered again.
+The memories are not cleared, but DMA beats taken shortly before the reset may not have been written.
+
+The rules for software and DMA when requests meet, for example a DMA write to data that an accepted grant still reads, are in the Quetzal-MUX interface document, section Where requests meet.
+
+Power
+=====
+
+The block's supply pins are the M9 straps of its power mesh, and M8 and M9 carry power only.
+The static drop limit of 2% per rail applies from the M9 straps inward.
+The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
+The memories draw 54 mW at full rate, and the block's total power is taken from the workload run.
+
+Scan
+====
+
+The block has full scan on eight chains, balanced to within one flop and stitched in the layout.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
+In the RTL ``scan_out`` is driven low, so scan can only be simulated on the netlist.
+
+``scan_en`` must be 0 in functional operation.
+For shift, raise ``scan_en`` and clock both ``core_clk`` and ``cfg_clk`` with one 100 MHz clock.
+Chains that cross from ``cfg_clk`` to ``core_clk`` have a lockup latch, so the two clocks must be in phase during shift.
+``scan_en`` also opens every clock gate, so every scan flop receives the shift clock.
+
+B1 stepping
+===========
+
+The B1 stepping is a metal-only respin of the base design.
+Base ships without its two changes, and both revisions are delivered.
+B1 keeps the outline, the pins and the placement of every cell, so the LEF and the pin plan are the same for both.
+
+Change A makes a lane stop issuing bank requests when its output buffer has 3 free beats instead of 2.
+This lets the encoder link take one more register stage in the repeater channel.
+Change A awaits the encoder owner's approval of that stage, and until then the channel stays as in base.
+The throughput margin of each revision is derived in the Quetzal-MUX specification, section Sizes and margins.
+
+Change B adds STATUS bit 2 (TRUNC), which is sticky and write-one-to-clear.
+It is set when a grant's SDUs overflow its transport-block size and the lane truncates the block, and a set wins over a clear in the same cycle.
+In base the bit reads 0, and the per-lane TRUNC_N counters give the same event.
+
+Neither change alters the ID register, so software that must know the stepping takes it from the SoC.

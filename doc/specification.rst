@@ -1,0 +1,550 @@
+=========================
+Quetzal-MUX specification
+=========================
+
+Quetzal-MUX is the downlink MAC transport-block multiplexer of the baseband SoC.
+It takes grants from the MAC scheduler, walks each grant's scatter-gather list over a banked buffer of staged RLC PDUs, writes the MAC subheaders of 3GPP TS 38.321 (section 6.1.2), packs the bytes into 128-bit beats, pads each transport block to its size and streams it to the channel encoder.
+Four lanes build blocks in parallel (parameter ``LANES``, which the trial synthesis may set to 3), and throughput scales with their number.
+The block is one flat ASAP7 design (level and top module ``qmux``) of about 50,000 cells and ten SRAM macros, and ``core_clk`` runs at 1.06 GHz (943 ps) at the SS corner.
+
+You find port names, widths, field layouts and register addresses in the Quetzal-MUX interface document, and they are not repeated here.
+
+Operation
+=========
+
+Grant intake
+------------
+
+The MAC scheduler offers one descriptor per grant on the grant port.
+The block registers the descriptor at the west edge, checks it and hands it to the lowest-numbered lane that is free and enabled in CTRL.
+``grant_ready`` is high only while such a lane exists and has not been promised to a descriptor already taken.
+A descriptor that fails its check is taken and dropped, and it sets STATUS.DESC_ERR.
+
+A lane walks one grant at a time.
+Lanes work independently, so blocks on different lanes leave in no particular order, while blocks on one lane leave in the order in which their descriptors were taken.
+Every beat carries the grant's tag, because the encoder cannot tell from the link number which grant a block belongs to.
+
+List walk
+---------
+
+The walker of a lane reads the grant's list entries in order from the list pointer, holding up to two entries ahead of use in its prefetch slots.
+For each entry it works out the subheader size and whether the subPDU fits, and then asks the bank arbiters for the buffer words that hold the payload, one word per cycle and in address order.
+Each request is sent to the packer as a step, which says which bytes of the word to use and which subheader bytes to put in front of them.
+Padding steps read no word.
+
+Subheaders
+----------
+
+Each subPDU starts with its 38.321 subheader.
+A fixed-size control element gets the one-byte form with no L field.
+An SDU below 256 bytes gets the two-byte form with an 8-bit L field, and a longer SDU gets the three-byte form with a 16-bit L field.
+The walker builds the subheader bytes and sends them with the first step of the entry.
+
+Alignment
+---------
+
+The packer appends each step's bytes (up to three subheader bytes and up to 16 payload bytes) directly after the bytes of the block so far.
+Each time 16 bytes are complete, it writes a beat to its output buffer.
+The last beat of a block may be partial.
+Byte order within a block is the list order, and the payload of each entry is in address order.
+
+Padding and truncation
+----------------------
+
+A lane places subPDUs in list order while each one fits whole in the bytes that remain.
+The first one that does not fit ends the list, and it and every later entry are dropped.
+The walker then raises its truncation flag, which counts in the lane's TRUNC register.
+The bytes that remain are filled with one padding subheader (LCID 63) and zero bytes, or with nothing when the block is full.
+
+Encoder links
+-------------
+
+Each lane drives its own encoder link.
+The packer's output buffer feeds an output register at the east pins.
+``encN_ready`` reaches only the load enable of that register and the read side of the buffer, because it arrives late in the cycle.
+
+DMA
+---
+
+The DMA port fills the PDU buffer and the list memory.
+A PDU beat writes one word into each bank of a facing pair, and a list beat writes four entries over two cycles.
+A DMA write always wins over a lane read of the same bank or a walker read of the same list macro.
+The staged DMA beat claims its banks one cycle ahead, so the arbiters see the claim as a registered input and the request loop does not grow.
+
+Registers
+---------
+
+The register file lies in the core domain and is reached from the ``cfg_clk`` register port through a four-phase bridge.
+It holds the identity, the lane enables, the sticky error bits, the busy lanes and the statistics counters (grants, blocks per lane and truncated blocks per lane).
+
+Memories and address map
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - PDU buffer
+     - ``fakeram_256x128``
+     - 8
+     - 32 KB. Word w = b[14:4] of byte address b lies in bank w[2:0] at row w[10:3].
+   * - List memory
+     - ``fakeram_256x64``
+     - 2
+     - 512 entries. Entry e lies in macro e[0] at row e[8:1].
+
+Consecutive words fall in consecutive banks, so a lane that walks an SDU visits the banks in turn and two lanes on long SDUs collide on a bank only briefly.
+Consecutive entries alternate between the two list macros.
+
+Every macro is placed behind a wrapper (``qmux_sram_256x128``, ``qmux_sram_256x64``).
+The macros have a typical timing view only, so every timing figure on a path through a macro is an estimate, and the constraints derate the macros by 10%.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Grant intake
+     - ``qmux_grant``
+     - Input register, descriptor check, dispatch to the lowest-numbered free enabled lane, and the lane rank bits, which are compared at dispatch and held in registers.
+   * - DMA intake
+     - ``qmux_dma``
+     - Input register, staging in the channel of the bank pair, bank claims and list writes.
+   * - List memory
+     - ``qmux_list``
+     - Two list macros, each with a round-robin arbiter among the walkers. DMA writes come first. Responses return three cycles after the grant.
+   * - Bank
+     - ``qmux_bank`` (8)
+     - Issue register, macro wrapper and read register with valid bit and lane tag, all placed in the pair channel.
+   * - Bank arbiters
+     - ``qmux_arb``
+     - Eight arbiters, each granting one lane per cycle.
+   * - Read crossbar
+     - ``qmux_xbar``
+     - A registered 8:1 select per lane, driven by the valid bits and lane tags of the bank read registers.
+   * - Walker
+     - ``qmux_walker`` (per lane)
+     - Grant, entry prefetch, subheader sizing, fit and truncation, one bank request per cycle, credit count.
+   * - Packer
+     - ``qmux_packer`` (per lane)
+     - Step and word queues, aligner, padding, output buffer and the encoder link.
+   * - Register bridge and file
+     - ``qmux_cfg_bridge``, ``qmux_regs``
+     - Four-phase crossing from ``cfg_clk`` and the register map.
+   * - Resets
+     - ``qmux_reset_sync``
+     - Reset synchronizers built from ``qmux_sync``.
+
+``qmux_sync`` is the only synchronizer and ``qmux_clock_gate`` the only clock gate in the design.
+
+A lane is one walker and one packer.
+They are placed far apart, so they exchange only registered signals: steps from the walker, and a pulse for each step taken and each beat sent from the packer.
+
+Bank arbitration
+----------------
+
+Each bank arbiter grants the requesting lane whose grant has the highest priority and uses round robin among lanes of equal priority, in the manner of the output-channel arbiter of "Mesh-of-Tree Based Scalable Network-on-Chip Architecture" (section IV.B).
+A bank claimed by a DMA write grants no lane in that cycle.
+The priority compare is done once at dispatch, and the arbiters see only registered rank bits and registered round-robin state.
+
+Request loop and read pipeline
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - t
+     - Walker request register. All eight arbiters grant, and the walker chooses its next request between precomputed candidates.
+   * - t+1
+     - Bank issue register drives the macro pins.
+   * - t+2
+     - Macro clock edge. Read data follows about 218 ps later.
+   * - t+3
+     - Bank read register in the pair channel, with valid bit and lane tag.
+   * - t+4
+     - Crossbar register of the lane, which is the aligner's input.
+
+A request reaches the aligner four cycles after it is granted, which leaves one cycle of the five-cycle limit for a repeater stage.
+Every lane issues in address order and every path has a fixed length, so each lane receives its words in order.
+
+The loop in cycle t is the critical path of the design, and byte order depends on it closing in one cycle.
+The walkers' request engines and the eight arbiters are placed as one cluster in the channel between the bank rows, and only registered issue signals leave it for the banks.
+
+Credits
+=======
+
+Credits count output beats, not words read.
+The walker tracks the output byte position p of the block, which it knows because it sizes every subheader and decides truncation.
+A step that moves p from p0 to p1 takes ceil(p1/16) - ceil(p0/16) credits (0, 1 or 2), so subheaders, payload, padding and the final partial beat are all counted.
+The count starts at ``BUFFER_BEATS`` (12), and each beat that leaves the output buffer returns one credit.
+
+Steps are bounded apart from credits.
+The walker counts its outstanding steps (one more for each step issued, one less for each step pulse) against ``STEP_DEPTH`` (8), the depth of the packer's step and word queues.
+This bound is needed because beats and steps do not keep a fixed ratio (see the Quetzal-MUX design review, cases R1 and S2).
+
+The walker stops issuing when its credit count is at most ``CREDIT_STOP`` (2) or its outstanding steps reach ``STEP_DEPTH``.
+The stop flag is a register computed from the next-state counts, and its compare is the last step of the request loop.
+
+An idle lane with an empty packer holds exactly ``BUFFER_BEATS`` credits and no outstanding step, and an RTL assertion checks this.
+Further assertions check that the output buffer and both packer queues never overflow.
+
+B1 site
+-------
+
+Change A of the B1 stepping raises the stop threshold from 2 to 3.
+The compare lies on the loop path, so the stop flag must keep at least 60 ps of setup slack in the base design for the change to land there with spare cells.
+The buffer cannot be deepened in B1, so the base design carries the throughput margin for both (section Sizes and margins).
+
+Change B needs a truncation event per lane and a write-one-to-clear status bit.
+Both exist in the base design. Each walker registers a truncation pulse, and the STATUS register already has a decoded write strobe for its write-one-to-clear bits.
+The new bit needs one spare flop and about ten gates.
+
+Resets
+======
+
+Each domain has its own reset pin, and its clock must run while the pin is low.
+Each pin passes through a two-flop synchronizer, so the domain enters reset at the second edge of its clock after the pin falls and leaves it at the second edge after the pin rises.
+No flop has an asynchronous reset, because the kit's scan flops have none, and every other flop resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Source and scope
+   * - ``core_rst``
+     - ``core_rst_n`` synchronized into ``core_clk``. Every core flop except the core half of the bridge.
+   * - ``cfg_rst_s``
+     - ``cfg_rst_n`` synchronized into ``cfg_clk``.
+   * - ``bridge_core_rst``
+     - ``cfg_rst_s`` synchronized again into ``core_clk``. The core half of the bridge.
+   * - ``bridge_cfg_rst``
+     - ``cfg_rst_s``, or ``bridge_core_rst`` synchronized back into ``cfg_clk``. The cfg half of the bridge.
+
+The core half of the bridge therefore enters reset only after the cfg half, and the cfg half leaves reset only after the core half.
+Every handshake output is gated with the reset of its domain (``grant_ready``, ``dma_ready`` and each ``encN_valid`` with ``core_rst``, ``cfg_ack`` with ``bridge_cfg_rst``), so no port completes a transfer while the logic behind it is in reset.
+
+Reset of the core domain alone
+------------------------------
+
+In-flight grants, DMA beats and blocks are dropped, the register file returns to its reset values and ``grant_ready``, ``dma_ready`` and every ``encN_valid`` go low.
+A block cut off by the reset is not finished on its link.
+The bridge keeps its state.
+A register access that the core half has already performed completes once, with the data it read, and an access not yet performed waits until the core domain leaves reset.
+
+Reset of the cfg domain alone
+-----------------------------
+
+The bridge returns to idle, ``cfg_ack`` goes low and ``cfg_rdata`` reads 0.
+The datapath and the register file run on.
+A request that was taken before the reset and is held across it is not performed again, because the cfg half waits to see ``cfg_req`` low first.
+
+Register bridge
+---------------
+
+The cfg half registers ``cfg_req``.
+When it sees a new request, it captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into hold registers and raises its request flag.
+The core half synchronizes the flag, and when it sees the flag high with its own acknowledge flag low and ``core_rst`` low, it performs the access on the register file for one cycle, captures the read data in a hold register and sets its acknowledge flag.
+The cfg half synchronizes the acknowledge flag and, at the edge at which it arrives, loads ``cfg_rdata`` from the hold register and raises ``cfg_ack``.
+The return to idle follows the four phases in the same way.
+The request and acknowledge flags cross through synchronizers, and the held address, write data, write enable and read data are stable whenever they are sampled.
+
+Clocks and test
+===============
+
+``core_clk`` drives every register of the datapath, the ten macros and the register file.
+``cfg_clk`` drives only the cfg half of the bridge.
+Every crossing is bounded by one ``core_clk`` period.
+
+Clock gating
+------------
+
+Clock gates (``ICGx1``, behind the ``qmux_clock_gate`` wrapper) gate data bits only: output buffer beats, word queue and aligner data, bank read data, DMA staging data and the data of an idle lane.
+Valid bits, lane tags, DMA claims, counters and state machines stay on the free-running clock and are cleared in every cycle in which they are not loaded.
+The wrapper ORs the domain's reset into every enable, so that gated flops see their reset.
+The test enable of every gate is ``scan_en``.
+
+Scan
+----
+
+Every flop is a scan flop.
+Eight chains are balanced to within one flop and stitched by location after global placement.
+A chain that crosses from ``cfg_clk`` to ``core_clk`` gets a lockup latch (``DLLx1``), and no chain ends on the first stage of a synchronizer.
+Spare flops are placed in the chains.
+
+In the functional mode (``func``) ``scan_en`` is held at 0.
+In the shift mode (``shift``) both clocks run at 10 ns and ``scan_en`` is left free, in the sign-off constraints as well as in the flow's own.
+Holding it at 1 would stop OpenSTA from passing a clock edge through the clock gates, which would leave the gated flops without a clock and hide their hold paths.
+A scan flop without a clock in the shift mode is therefore an error.
+The outline reserves room for about 3,000 shift hold buffers.
+
+Floorplan and clocking
+======================
+
+The outline is a rectangle twice as tall as wide at 52% utilization, counted as OpenROAD counts it (standard cells with spares, plus macros, over the core).
+It is fixed at RTL freeze from the trial synthesis, and the first estimate is 142 x 284 um (section Sizes and margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - North strip (about 45 um)
+     - Packers of lanes 0 and 1, the register bridge and file, the reset synchronizers, and the pins of the register port, clocks, resets and scan.
+   * - Bank field (about 190 um)
+     - Eight banks as four facing pairs, two pairs in each of two rows. The pair channels hold the bank registers and the DMA staging. The walkers and arbiters lie in the channel between the rows, and the list macros beside the bank field next to them.
+   * - South strip (about 45 um)
+     - Packers of lanes 2 and 3.
+   * - West edge
+     - Grant and DMA intake registers at their pins.
+   * - East edge
+     - Encoder pins in lane order, lane 0 northmost (lanes 0 and 1 on the north part, 2 and 3 on the south part), with each lane's output register at its pins.
+
+Data flows from west to east.
+Grants and DMA beats enter on the west, read data leave the pair channels toward the lane strips, and every encoder link leaves on the east.
+
+The macro pins lie on the west edge of an unflipped macro, with the read data in the lower 37 um and the address and control pins in the top 6 um.
+In each pair, the west bank is mirrored (MY) so that both pin edges face the pair channel.
+The north row is also flipped (MX), so the address and control pins of both rows face the channel between the rows and the read pins of each row face its own lane strip.
+The macros block M1 to M4, so wires that cross the bank field run on M5 to M7 over the macros.
+
+Signals use M1 to M7.
+M8 and M9 carry the power mesh, with via stacks down to the M1 and M2 rails and a grid over each macro, and the block's supply pins are the M9 straps.
+All cells are LVT except on critical paths, where SLVT is allowed up to 25% of cells.
+
+Macro clocking
+--------------
+
+The macro clock pins are taken off the tree before clock tree synthesis and joined to an early branch.
+The macros must be clocked at least 60 ps ahead of their issue registers at the FF corner, which is about 115 ps at SS.
+The advance is set at FF because buffer delay roughly halves from SS to FF while the macros' typical-only 50 ps hold time does not.
+The path from issue register to macro keeps over 600 ps of slack at SS, and the read path gains the advance.
+FF hold on the macro inputs is checked at the first clock tree run, and the pair channels keep room for one hold buffer per macro input (1,252 inputs, clocks excluded) until that check passes.
+
+Spare cells
+-----------
+
+A spare group holds an inverter, a buffer, NAND2, NOR2, AOI21, XOR2, an AO22 with an inverter (the kit has no MUX2 cell, so the two form one) and two scan flops, with inputs tied.
+Groups are placed by script on a grid over the standard-cell area, at least two in every pair channel and extra groups beside each walker's credit logic and the register file.
+Every flop must lie within 25 um of a group, measured centre to centre in Manhattan distance.
+Spare flops are clocked by ungated clock leaves of their domain.
+
+Sizes and margins
+=================
+
+Every figure in this section is an estimate made before synthesis.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Area (um2)
+   * - Standard cells: 50,000 at an average of about 0.163 um2
+     - 8,150
+   * - Spare groups: 170 at 1.5 um2
+     - 255
+   * - Banks: 8 x 16.72 x 84 um
+     - 11,236
+   * - List macros: 2 x 16.72 x 42 um
+     - 1,404
+   * - Total
+     - 21,045
+   * - Core at 52% utilization
+     - 40,470
+
+A 2:1 rectangle of 40,470 um2 is 142.2 x 284.5 um, which gives the 142 x 284 um outline.
+
+The storage that the units need is a check on the average cell area.
+Counting the registers of the design (twelve output beats of 158 bits and eight 128-bit word queue entries per lane, about 280 flops per bank, the DMA staging and the rest) gives about 22,700 flops, of which the four packers hold about 15,600.
+As ``SDFHx1`` scan flops (0.365 um2) they alone take about 8,300 um2.
+With the other 27,000 cells at about 0.09 um2, the standard cells come to about 10,750 um2, and the outline grows to about 151 x 302 um with 215 spare groups.
+The trial synthesis decides between the two figures, and the outline and spare count are fixed from its area.
+
+Bank field and channels
+-----------------------
+
+Two rows of 84 um macros take 168 um, and the channel between the rows takes about 22 um, so the bank field is about 190 um tall.
+That channel holds the four walkers and eight arbiters, about 1,400 um2 of cells (walkers of about 450 flops each plus their logic), which at 60% local utilization fill about 22 um over the roughly 110 um of channel left between the west intake and the list macros.
+The two lane strips of 45 um and the bank field come to 280 um, which leaves 4 um of the 284 um height for halos.
+
+A pair channel holds the registers of two banks and the DMA staging of the pair, about 825 flops (300 um2) plus gates, clock gates and the reserved hold buffers, about 420 um2 in all.
+At 60% local utilization over the 84 um height of the pair, that is 8.3 um, so a pair channel is about 10 um wide with its halos.
+Across the die, 142 um holds the west intake (about 12 um), two pairs of 43.4 um each, about 12 um between the pairs, and the list macro column of 16.7 um with its halo, which leaves about 12 um on the east side for the encoder paths.
+
+Each lane strip holds two packers of about 7,800 flops together, about 4,000 um2 with their logic, which fill the 142 x 45 um strip at about 62%.
+
+Longest crossbar path
+---------------------
+
+The longest crossbar path runs from the read register of a south-row bank to the crossbar register of lane 0.
+It crosses the bank field (about 190 um) and about 85 um from the west pair channel toward lane 0, about 275 um in all, on M5 or M7 over the macros.
+With the kit's extraction values for M5 (about 19 ohm and 0.17 fF per um), the wire is about 5.3 kohm and 47 fF, so it needs three or four repeaters and costs about 150 ps at SS.
+With clock-to-output, the 8:1 select, setup and 28 ps of uncertainty, the path uses about 340 ps of the 943 ps cycle.
+
+Credit window and throughput
+----------------------------
+
+The credit round trip is about nine cycles: four cycles from grant to the aligner's input, a cycle for the packer to take the step, two for the aligner and the buffer write, one to move the beat into the output register, and one for the registered beat pulse.
+It is ten cycles with a repeater stage in the crossbar path.
+The walker can commit ``BUFFER_BEATS`` - ``CREDIT_STOP`` beats ahead, ten in base and nine in B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Case
+     - Window (beats)
+     - Round trip (cycles)
+     - Beats per cycle
+   * - Base
+     - 10
+     - 9
+     - 1.0 (link limit)
+   * - Base with repeater stage
+     - 10
+     - 10
+     - 1.0
+   * - B1
+     - 9
+     - 9
+     - 1.0
+   * - B1 with repeater stage
+     - 9
+     - 10
+     - 0.9
+
+Eight bytes per cycle per lane is 0.5 beats per cycle, so the worst case leaves a factor of 1.8 for bank conflicts, lane start-up between blocks and short entries.
+An eight-beat buffer would have left a window of five beats in B1, only just enough for 0.5 beats per cycle.
+
+A step stays outstanding for at least five cycles (four of read latency and one to be taken), plus the registered step pulse, so the eight queue entries sustain one step per cycle.
+
+List-read rate
+--------------
+
+Each list macro serves one read per cycle, so the two macros serve two entries per cycle for four lanes, or 0.5 entries per cycle per lane when all four read at full rate.
+A walker's two prefetch slots give about the same limit, because each slot is busy for about four cycles from request to decision.
+A lane therefore keeps 8 bytes per cycle only while its entries average at least 16 output bytes.
+On the random-grant workload an entry averages about 660 output bytes, so list reads limit a lane only during a run of short control elements.
+
+Spare-cell share
+----------------
+
+The cells of a group take 1.34 um2 in the kit's LVT library (two ``SDFHx1`` take 0.73 um2 of it), and 1.5 um2 with its tie cells.
+170 groups take 255 um2, which is 3.1% of 8,150 um2 of standard cells, above the 3% of the specification.
+At 10,750 um2 of standard cells they would be 2.4%, so the group count is set from the synthesized area.
+
+On a square grid of pitch g, no point is more than g from a grid point in Manhattan distance, so a 15 um grid leaves a 10 um margin on the 25 um rule.
+Over the roughly 27,800 um2 of core outside the macros it gives about 125 groups, and the pair channels and the extra groups near the credit logic and the register file bring the total to 170.
+A pair channel is 84 um long, so two groups at its quarter points leave a flop at either end up to 26 um away, and those ends are covered by the groups in the neighbouring channel or lane strip.
+
+IR drop
+-------
+
+The macros draw 8 x 6 mW + 2 x 3 mW = 54 mW at full rate, 77 mA at the 0.7 V typical supply.
+The limit of 2% per rail is 14 mV.
+One bank draws 8.6 mA, so if the macros are given half of the drop, the grid path from the M9 straps to the power pins of one bank may have at most about 0.8 ohm per rail.
+The standard-cell share follows from the power of the workload run, which gives the activity.
+
+Verification
+============
+
+Reference model
+---------------
+
+The Python reference model (``model/qmux_model.py``) takes the PDU buffer, the list memory and a sequence of descriptors and gives, for each descriptor, the transport block byte for byte, its truncation flag and its tag, or no block for an error descriptor.
+It follows the formats of the Quetzal-MUX interface document.
+It leaves out time: lane assignment, the order between lanes, credits, back-pressure, DMA timing (it reads a memory image), registers and resets.
+
+``model/gen_cases.py`` writes the test cases under ``tests/cases/``, each with the buffer and list images, the descriptors in offer order, the expected beats and a summary.
+``model/check_cases.py`` runs the model again on every committed case and fails on any difference.
+The testbench loads the images through the DMA port and matches blocks to expected blocks by tag, which is unique within a case, because the order between lanes is free.
+
+Formal models
+-------------
+
+Two Murphi models check the protocols that order the data, at the smallest size at which requests collide.
+You run them with ``make model``, outside CI, using Rumur, and each must finish within five minutes.
+Each counterexample that a model finds becomes a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Model
+     - Covers
+     - Leaves out
+   * - ``bank_protocol``
+     - Two lanes and two banks: word requests in address order, per-bank arbitration by priority and then round robin, DMA claims, the fixed-length read pipeline and the return to each lane. Properties: words reach each lane in order, at most one bank returns to a lane in a cycle, no deadlock.
+     - Data values, rows and list reads, resets and registers, priorities beyond two levels, and more lanes and banks. A lane that can hold back its next request in any cycle stands in for the credit loop, and a grant can go to any idle lane.
+   * - ``credit_loop``
+     - The walker-to-packer loop cycle by cycle on byte positions, at thresholds 2 and 3: credits by output beats, outstanding steps against the queue depth, the packer's take of one step per cycle with an extra cycle for a step that completes two beats, the output buffer and an encoder that can stall in any cycle. SDU streams of unaligned, 1-byte, aligned 16-byte and aligned 17-byte SDUs. Properties: no buffer or queue overflow, no deadlock, full credit and no outstanding step when idle.
+     - Byte values, the bank field and list memory, more than one lane, resets.
+
+Testbench
+---------
+
+The self-checking testbench is written from this specification and the interface document by an author other than the RTL's.
+It checks at the ports only, and internal properties are RTL assertions.
+The gate-level runs start from random flop states, so a flop that misses its reset shows there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Random-grant workload with every encoder ready. Measures throughput and gives the activity for power.
+   * - ``backpressure``
+     - Random ``encN_ready`` stalls on every lane.
+   * - ``dma_traffic``
+     - DMA writes during traffic, then grants that read the new data, and a list beat during walks.
+   * - ``truncation``
+     - Padding limits, truncation, error descriptors, TRUNC_N and STATUS.
+   * - ``registers``
+     - Every register across the clocks, with traffic running.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic at several phases within a cycle, then an access on every port in the first cycle after it ends.
+   * - ``cfg_reset``
+     - cfg reset alone at several phases, during and between accesses, then an access in the first cycle after it ends.
+   * - ``r1_credits``
+     - 1-byte SDUs, aligned 16-byte SDUs and 8-byte SDUs at offset 12, with the encoder stalled and released.
+   * - ``r2_adjacent``
+     - Two lanes walking adjacent banks with gaps.
+   * - ``r5_bridge``
+     - Core reset pulse swept across the acknowledge window in steps of about 0.2 ns.
+   * - ``s2_seventeen``
+     - Word-aligned 17-byte SDUs with the encoder stalled and released.
+
+Random-grant workload
+---------------------
+
+The buffer and list memory are preloaded, grants are offered back to back and every encoder is always ready.
+Transport-block sizes are drawn uniformly from 256 to 4,096 bytes.
+One SDU in eight is a control element or RLC control PDU of 1 to 8 bytes, and the rest are 16 to 1,500 bytes at random byte addresses.
+In most grants the list fills its block exactly, in one grant in eight it leaves 1 to 64 bytes of padding, and in one grant in sixteen it overflows.
+
+Throughput counts every byte delivered on the encoder links, from the edge at which the first grant is taken to the last end beat.
+``bytes_per_cycle`` is that byte count divided by the number of ``core_clk`` cycles, and ``lane_bytes_per_cycle`` is ``bytes_per_cycle`` divided by ``LANES``.
+The specification requires at least 8 bytes per cycle per lane.
+The bench prints ``FIGURE lane_bytes_per_cycle``, ``FIGURE bytes_per_cycle`` and ``FIGURE cycles``.
+
+This document records no result.
+Results are kept with the runs that produced them.
