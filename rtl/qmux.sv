@@ -3,7 +3,7 @@
 module qmux
   import qmux_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // clocks and resets
   input  logic          core_clk,
@@ -60,17 +60,12 @@ module qmux
   output logic          enc2_sop,
   output logic          enc2_eop,
   output logic [4:0]    enc2_bytes,
-  output logic [22:0]   enc2_tag,
-
-  // encoder link 3
-  input  logic          enc3_ready,
-  output logic          enc3_valid,
-  output logic [127:0]  enc3_data,
-  output logic          enc3_sop,
-  output logic          enc3_eop,
-  output logic [4:0]    enc3_bytes,
-  output logic [22:0]   enc3_tag
+  output logic [22:0]   enc2_tag
 );
+
+  // Ports are built for three encoder links, the lane count set from the
+  // first cell count. A design with more lanes needs more link ports.
+  localparam int LINKS = 3;
 
   // resets
   logic core_rst;
@@ -305,13 +300,13 @@ module qmux
   logic [LANES-1:0]         walker_busy;
   logic [LANES-1:0]         packer_busy;
 
-  logic [3:0]               enc_ready;
-  logic [3:0]               enc_valid;
-  logic [3:0][127:0]        enc_data;
-  logic [3:0]               enc_sop;
-  logic [3:0]               enc_eop;
-  logic [3:0][4:0]          enc_bytes;
-  logic [3:0][22:0]         enc_tag;
+  logic [LINKS-1:0]         enc_ready;
+  logic [LINKS-1:0]         enc_valid;
+  logic [LINKS-1:0][127:0]  enc_data;
+  logic [LINKS-1:0]         enc_sop;
+  logic [LINKS-1:0]         enc_eop;
+  logic [LINKS-1:0][4:0]    enc_bytes;
+  logic [LINKS-1:0][22:0]   enc_tag;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     qmux_walker #(
@@ -383,7 +378,7 @@ module qmux
   end
 
   // absent lanes drive nothing
-  for (genvar lane = LANES; lane < 4; lane++) begin : g_absent
+  for (genvar lane = LANES; lane < LINKS; lane++) begin : g_absent
     assign enc_valid[lane] = 1'b0;
     assign enc_data[lane] = '0;
     assign enc_sop[lane] = 1'b0;
@@ -393,7 +388,7 @@ module qmux
   end
 
   // encoder link ports
-  assign enc_ready = {enc3_ready, enc2_ready, enc1_ready, enc0_ready};
+  assign enc_ready = {enc2_ready, enc1_ready, enc0_ready};
 
   assign enc0_valid = enc_valid[0];
   assign enc0_data = enc_data[0];
@@ -415,12 +410,5 @@ module qmux
   assign enc2_eop = enc_eop[2];
   assign enc2_bytes = enc_bytes[2];
   assign enc2_tag = enc_tag[2];
-
-  assign enc3_valid = enc_valid[3];
-  assign enc3_data = enc_data[3];
-  assign enc3_sop = enc_sop[3];
-  assign enc3_eop = enc_eop[3];
-  assign enc3_bytes = enc_bytes[3];
-  assign enc3_tag = enc_tag[3];
 
 endmodule
