@@ -7,15 +7,26 @@ SIGNOFF_CONFIG := signoff/qmux.toml
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all test ci lint model model-check cases bench signoff clean
+.PHONY: all test ci-checks lint model model-check model-check-bad docs-check floorplan-check-bad clean
 
 all: place
 
-# CI entry point (the README's test command)
-test: ci
+# CI entry point (the README's test command): .ci/run installs and calls this
+test: ci-checks
 
-ci:
-	.ci/run
+ci-checks:
+	@echo "ci: reference model and cases"
+	$(MAKE) model-check model-check-bad
+	@echo "ci: documents"
+	$(MAKE) docs-check
+	@echo "ci: lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	@echo "ci: flow through global placement"
+	$(MAKE) place-gp
+	@echo "ci: early sign-off on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) floorplan-check floorplan-check-bad
 
 # RTL lint
 lint:
@@ -29,6 +40,20 @@ model-check:
 	$(PYTHON) model/qmux_model.py --self-test
 	$(PYTHON) model/check_cases.py
 
+# the case check must fail on a corrupted copy
+model-check-bad:
+	rm -rf build/ci/bad_case && mkdir -p build/ci/bad_case
+	cp -r tests/cases/small build/ci/bad_case/small
+	sed -i '5s/^\(.\)\(.\)/\2\1/' build/ci/bad_case/small/expected.hex
+	if $(PYTHON) model/check_cases.py build/ci/bad_case/small; then \
+	  echo "model-check-bad: a corrupted case passed"; exit 1; fi
+	@echo "model-check-bad: the corrupted case failed, as it must"
+
+# every document parses without a warning
+docs-check:
+	for doc in doc/*.rst runs/*.rst tb/README.rst model/murphi/NOTES.rst; do \
+	  $(PYTHON) -m docutils --halt=2 --report=2 $$doc /dev/null || exit 1; done
+
 cases:
 	$(PYTHON) model/gen_cases.py --all
 
@@ -37,6 +62,14 @@ model:
 	model/murphi/run.sh
 
 include flow/flow.mk
+
+# the floorplan check must fail on settings with the wrong top layer
+floorplan-check-bad:
+	mkdir -p build/ci
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' flow/config.mk > build/ci/bad_config.mk
+	if openroad -python -exit scripts/check_floorplan.py --db $(FLOW_RESULTS)/3_3_place_gp.odb \
+	    --config build/ci/bad_config.mk; then echo "floorplan-check-bad: bad settings passed"; exit 1; fi
+	@echo "floorplan-check-bad: the bad settings failed, as it must"
 
 clean:
 	rm -rf build/*

@@ -299,6 +299,8 @@ module qmux
   logic [LANES-1:0]         beat_pulse;
   logic [LANES-1:0]         walker_busy;
   logic [LANES-1:0]         packer_busy;
+  logic [LANES-1:0]         credits_full;
+  logic [LANES-1:0]         lane_idle_q;
 
   logic [LINKS-1:0]         enc_ready;
   logic [LINKS-1:0]         enc_valid;
@@ -343,7 +345,8 @@ module qmux
       .step_pulse        (step_pulse[lane]),
       .beat_pulse        (beat_pulse[lane]),
       .truncated         (truncated[lane]),
-      .busy              (walker_busy[lane])
+      .busy              (walker_busy[lane]),
+      .credits_full      (credits_full[lane])
     );
 
     qmux_packer u_packer (
@@ -375,6 +378,14 @@ module qmux
     );
 
     assign lane_busy[lane] = walker_busy[lane] | packer_busy[lane];
+
+    // check that an idle lane with an empty packer holds full credit
+    always_ff @(posedge core_clk) begin
+      lane_idle_q[lane] <= !lane_busy[lane];
+    end
+
+    assert property (@(posedge core_clk) disable iff (core_rst) lane_idle_q[lane] && !lane_busy[lane] |-> credits_full[lane])
+      else $error("lane %0d idle without full credit", lane);
   end
 
   // absent lanes drive nothing

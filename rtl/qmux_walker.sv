@@ -41,7 +41,8 @@ module qmux_walker
   input  logic        beat_pulse,
 
   output logic        truncated,
-  output logic        busy
+  output logic        busy,
+  output logic        credits_full
 );
 
   // A command is one subPDU or the padding, cut into steps by the split stage.
@@ -587,6 +588,7 @@ module qmux_walker
 
   assign lane_free = !active_q;
   assign busy = active_q;
+  assign credits_full = credits_q == 4'(BUFFER_BEATS) && outstanding_q == '0;
 
   // check the handshakes and counts
   assert property (@(posedge clk) disable iff (rst) !dispatch || !active_q)

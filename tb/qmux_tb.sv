@@ -1466,7 +1466,7 @@ module qmux_tb;
     load_case("small");
     load_images();
     for (int round = 0; round < 5; round++) begin
-      reg_write(REG_CTRL, 32'h7);
+      reg_write(REG_CTRL, 32'(ALL_LANES) & ~32'h1);
       reg_write(REG_SCRATCH, 32'h5CA7_0000 + 32'(round));
       set_ready(80);
       bytes_done = 0;
