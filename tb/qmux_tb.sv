@@ -1340,6 +1340,7 @@ module qmux_tb;
   endtask
 
   task automatic run_registers();
+    logic [127:0] short_desc;
     logic [7:0] unmapped [6];
     logic [31:0] patterns [5];
     load_case("small");
@@ -1451,6 +1452,21 @@ module qmux_tb;
     if (lane_of(case_grants[4]) != 0) fail("the stalled block did not finish on lane 0");
     expect_single_grant_lane(case_grants[6], 1, "lowest lane with lane 0 disabled");
     reg_write(REG_CTRL, 32'(ALL_LANES));
+
+    // hold short blocks in the packers after their walkers have finished
+    progress("LANE_BUSY with blocks held only in the packers");
+    ready_hold = ALL_LANES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      short_desc = case_grants[7 + lane];
+      short_desc[15:0] = 16'(32'hE100 + lane);
+      short_desc[37:20] = 18'd100;
+      add_block(short_desc);
+      grant_queue.push_back(short_desc);
+    end
+    wait_core_cycles(200);
+    reg_expect(REG_LANE_BUSY, 32'(ALL_LANES), "LANE_BUSY with every block held in its packer");
+    ready_hold = '0;
+    wait_idle(15000.0);
     check_registers_idle();
   endtask
 
