@@ -1,0 +1,96 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is
+read at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, before timing
+repair, and every path through a macro rests on its typical-only model, so
+those figures are estimates. Overflow is the global router's total overflow
+where a run was routed globally, and otherwise the placer's estimate (the
+share of tiles over capacity).
+Area is the standard-cell area with the spares (taps left out), and the
+utilization of the core by all cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 2026-12-20
+     - f9f02b0 + RTL working tree
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,082 um2 logic
+   * - `r02 <r02_first_placement.rst>`_
+     - 2026-12-20
+     - f9f02b0 + RTL working tree
+     - detailed placement
+     - -359.9
+     - -278.4
+     - -18.6
+     - 2.0%
+     - not routed
+     - 14,551 um2, 52.3%
+   * - `r03 <r03_constraints_and_scan.rst>`_
+     - 2026-12-20
+     - f9f02b0 + RTL working tree
+     - detailed placement
+     - -503.4
+     - -371.1
+     - -18.6
+     - 0 (global route)
+     - not routed
+     - 14,771 um2, 52.7%
+   * - `r04 <r04_scan_enable_tree.rst>`_
+     - 2026-12-20
+     - f9f02b0 + RTL working tree
+     - detailed placement
+     - -57.9
+     - -0.1
+     - -18.6
+     - not routed
+     - not routed
+     - 14,861 um2, 52.9%
+
+Checking the floorplan
+----------------------
+
+CI runs ``make floorplan-check`` on the database of ``make place-gp``. To
+see the check fail, give it a copy of the settings with the wrong top layer::
+
+   sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M9/' \
+     flow/config.mk > /tmp/bad_config.mk
+   openroad -python -exit scripts/check_floorplan.py \
+     --db build/flow/results/asap7/qmux/base/3_3_place_gp.odb --config /tmp/bad_config.mk
+
+It prints ``FAIL  top signal layer: MAX_ROUTING_LAYER M9, want M7`` and
+exits with 1. A database with one bank turned also fails. Run this in
+``openroad -python`` to write one::
+
+   import odb
+   db = odb.dbDatabase.create()
+   odb.read_db(db, "build/flow/results/asap7/qmux/base/3_3_place_gp.odb")
+   bank = [inst for inst in db.getChip().getBlock().getInsts()
+           if inst.getName().replace("\\", "") == "g_bank[5].u_bank.u_sram.u_sram"][0]
+   box = bank.getBBox()
+   bank.setPlacementStatus("PLACED")
+   bank.setOrient("MY")
+   bank.setLocation(box.xMin(), box.yMin())
+   bank.setPlacementStatus("FIRM")
+   odb.write_db(db, "/tmp/turned.odb")
+
+The check then reports ``FAIL  bank pins face the pair channels:
+g_bank[5].u_bank.u_sram.u_sram pins face east``, a pair channel of 3.8 um
+and rows inside the macro keep-out. Both were seen on the r02 database.
