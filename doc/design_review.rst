@@ -4,14 +4,14 @@ Quetzal-MUX design review
 
 The plan was reviewed before design work, with only the requirements and the plan as input.
 Each case below was worked through step by step until it failed, and the plan was then fixed as the table says.
-Cases R1 to R9 come from that review.
-Cases S1 to S3 were found later and stay open until the test or run beside them passes.
+Cases R1 to R9 come from that review, and cases S1 to S3 were found later.
 
 Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the floorplan check script, the first clock tree run or a sign-off run.
+A case is covered when its tests pass, open while a test is missing or has not run, and wrong when the failing case does not occur with the tools as installed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 28 20 8
+   :widths: 5 28 7 27 21 12
 
    * - ID
      - Failing case
@@ -23,74 +23,74 @@ Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the
      - Credits were taken per word read and returned per beat sent. Eight 8-byte SDUs at byte offset 12 take two words each but make about 0.6 beats each, so the count drifts down until the lane stops with an empty buffer and nothing in flight. Aligned 16-byte SDUs take one word and make 18 output bytes, so the count drifts up and the buffer overfills while the encoder stalls.
      - high
      - Credits count output beats from the walker's output byte position, subheaders, padding and the final partial beat included. Words in flight are bounded by the packer's input queue. An idle lane with an empty buffer must hold full credit.
-     - Murphi ``credit_loop`` at thresholds 2 and 3. Bench ``r1_credits``. RTL assertion on idle credit.
-     - fixed in plan
+     - Murphi ``credit_loop`` at thresholds 2 and 3. Bench ``r1_credits``. RTL assertion in the top that an idle lane holds full credit.
+     - covered
    * - R2
      - The bank read registers were clock-gated together with their lane tag. A bank read by lane 0 in one cycle and idle in the next keeps tag 0, so lane 0 selects it again, or selects two banks, and 16 stale bytes enter the aligner.
      - high
      - Valid bit and lane tag run on the free clock and clear in every cycle in which they are not loaded. Only data bits are gated. The crossbar selects on valid and tag.
      - RTL assertion that at most one bank matches a lane in a cycle. Bench ``r2_adjacent``.
-     - fixed in plan
+     - covered
    * - R3
      - An idle lane's clock gate was closed during reset, so its credit count, state and ``encN_valid`` kept their power-up values. A count of 0 stops the lane for good, and ``encN_valid`` at 1 sends a beat with no grant.
      - high
-     - The clock-gate wrapper ORs the synchronized reset into every enable. Control bits are never placed in a gated data group.
+     - The clock-gate wrapper ORs the synchronized reset into every enable, as built. Control bits are never placed in a gated data group.
      - Gate-level bench runs from random and all-ones flop states. Four-state Icarus run with no control output unknown after reset.
-     - fixed in plan
+     - open: four-state Icarus run and gate-level runs not run yet
    * - R4
      - The ready and valid outputs were flops with synchronous reset. At the first edge of reset a grant or DMA beat completed its handshake and was then discarded, and ``enc0_valid`` stayed high into reset.
      - high
      - Each handshake output is gated with its domain's synchronized reset. Reset entry and exit are defined as the second edge after the pin changes.
      - Bench ``core_reset`` and ``cfg_reset``: resets at several phases in mid-traffic, no transfer in reset, an access in the first cycle after.
-     - fixed in plan
+     - covered
    * - R5
      - A core-only reset during a register access cleared the bridge's acknowledge flag and held data. The requester still held ``cfg_req``, so the access ran twice (a second write-one-to-clear), and a stray ``cfg_ack`` was taken by the next request.
      - high
      - The core half of the bridge is reset by ``cfg_rst_n`` synchronized into ``core_clk``. A core reset only holds back the start of a new access.
      - Bench ``r5_bridge``.
-     - fixed in plan
+     - covered
    * - R6
      - A 35 um spare grid gave about 45 groups of 1.5 um2, under 1% of standard-cell area against 3%, and a flop in a pair channel lay about 27 um from the nearest group.
      - medium
      - About 170 groups on a 15 um grid, at least two in every pair channel, placed by query. Distance is Manhattan. Spare flops on ungated clock leaves.
-     - Floorplan check script: spare share, largest flop-to-group distance, spare flop clocks and chains.
-     - fixed in plan
+     - Floorplan check script on the r05 placement: spare share 3.47% (261 groups), largest flop-to-group distance 17.8 um.
+     - covered
    * - R7
      - The macros were to be clocked 40 ps early at SS. Buffer delay halves at FF while the typical-only 50 ps macro hold does not, so the 1,252 macro inputs miss hold by about 1 to 11 ps at FF.
      - medium
      - The advance is set at FF: at least 60 ps there, about 115 ps at SS. The pair channels keep room for one hold buffer per macro input until FF hold is shown.
      - First clock tree run (FF hold on macro inputs). Sign-off timing at FF.
-     - fixed in plan
+     - open: first clock tree run not made yet
    * - R8
      - The bank field (two rows of 84 um macros and a channel, about 190 um) was drawn in the middle third of a 284 um die (95 um), and the address pins of the north row faced away from the arbiter cluster.
      - medium
      - The bank field takes about 190 um of height. The north row is flipped (MX) so that the control pins of both rows face the central channel. Lane strips of about 45 um lie north and south.
-     - Floorplan check script (orientations, channel widths, pin sides). First placement run with its congestion map.
-     - fixed in plan
+     - Floorplan check script on the r05 placement (macro orientations, channel widths, pin sides). Placement runs with their congestion maps.
+     - covered
    * - R9
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no clock edge through the clock gates, so most flops got no shift hold repair, and the shift mode at FF would show about 3,000 hold misses.
      - medium
-     - The flow's constraints leave ``scan_en`` free. The outline reserves room for about 3,000 hold buffers. S1 extends the fix to the sign-off shift mode.
+     - The flow's constraints leave ``scan_en`` free, so hold repair covers the shift paths. The outline reserves room for about 3,000 hold buffers. The sign-off shift mode holds ``scan_en`` at 1 (S1).
      - Sign-off shift mode at FF after routing. Scan shift simulation through every chain.
-     - fixed in plan
+     - open: sign-off shift mode after routing not run yet, and the chains for the shift simulation not stitched yet
    * - S1
-     - The sign-off shift mode held ``scan_en`` at 1, which leaves the clock-gated flops without a clock in OpenSTA. A hold miss between two gated flops in a chain would not be reported.
+     - The sign-off shift mode held ``scan_en`` at 1, which was thought to leave the clock-gated flops without a clock in OpenSTA, so that a hold miss between two gated flops in a chain would not be reported.
      - high
-     - The sign-off shift mode leaves ``scan_en`` free, as the flow's constraints do, and the run fails when a scan flop has no clock.
-     - Sign-off shift mode at FF. Scan shift simulation through every chain.
-     - open
+     - None. With ``scan_en`` held at 1, OpenSTA as installed still clocks every flop behind the ``ICGx1`` gates, and sign-off's per-mode clock-pin check would fail a mode in which any register pin had no clock. The shift mode keeps ``scan_en`` at 1 as planned.
+     - A timing probe on the floorplan of the r05 netlist found 18,599 scan flops and none without a clock, and a setup check on a packer buffer flop.
+     - wrong
    * - S2
      - With only a pulse per beat returned, the walker cannot see the packer's input queue. A word-aligned 17-byte SDU takes two steps but only about 1.2 beats, so ten beats of credit admit about 16 steps into a queue of eight, which overflows.
      - high
-     - The walker counts outstanding steps (one more per step issued, one less per step pulse from the packer) and stops at the queue depth.
-     - Bench ``s2_seventeen``. RTL assertions that the step and word queues never overflow. Murphi ``credit_loop`` with aligned 17-byte SDUs.
-     - open
+     - Fixed in the design before its RTL. The walker counts outstanding steps (one more per step issued, one less per step pulse from the packer) against the packer's step and word queue depth of 8 and stops at it.
+     - Bench ``s2_seventeen`` (word-aligned 17-byte SDUs, encoder stalled and released). Murphi ``credit_loop`` with aligned 17-byte SDUs. RTL assertions that the step and word queues never overflow.
+     - covered
    * - S3
      - A cfg reset could reset the bridge's core half before its cfg half. A short ``cfg_rst_n`` pulse in the middle of an access then cleared the core half's acknowledge flag and read hold register while the cfg half still held the request, so the access ran again (a repeated write) or was acknowledged with the cleared hold register as its read data (zero).
      - high
-     - The core half's reset is the cfg reset synchronized again into ``core_clk``, and the cfg half stays in reset until the core half has been reset.
-     - Bench ``cfg_reset``, with a 5 ns pulse after a performed write and a reset just after ``cfg_ack`` rose on a read. Bench ``r5_bridge``.
-     - open
+     - The core half's reset comes from a reset request flop in ``cfg_clk``, set by the synchronized cfg reset and held until the core half shows that it is in reset. The cfg half stays in reset (the synchronized cfg reset, the request flop or the core-half reset synchronized back) until the core half has left reset. A request is taken only after ``cfg_req`` has been seen low since the last one, a condition that has no reset.
+     - Bench ``cfg_reset``, with a 5 ns cfg reset just after a write was performed and a reset just after ``cfg_ack`` rose on a read. Bench ``r5_bridge``.
+     - covered
 
 Two points were noted without a fault.
 With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.

@@ -53,7 +53,7 @@ Encoder repeater channel
 The encoder sits across the die behind a repeater channel, and the top does not retime it.
 The 65% budget leaves 330 ps inside the block on each encoder port.
 To keep within it, each lane's output register lies within about 20 um of its east pins, and ``encN_ready`` drives only that register's load enable and the read side of the lane's output buffer.
-The pins are in lane order from north to south, lanes 0 and 1 on the north part of the east edge and lanes 2 and 3 on the south part.
+The pins are in lane order from north to south, lanes 0 and 1 on the north part of the east edge and lane 2 on the south part.
 
 An extra register stage in the channel is not allowed in the base design.
 It depends on Change A of the B1 stepping (section B1 stepping).
@@ -66,16 +66,19 @@ Both clocks must run whenever either reset pin is low, because the resets are sy
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low.
 Hold each one low for at least two periods of its own clock so that it is seen.
-A domain leaves reset at the second edge of its clock after the pin rises, and the register port stays in reset for two ``core_clk`` and two ``cfg_clk`` edges more.
+A domain leaves reset at the second edge of its clock after the pin rises.
+The register port stays in reset for about two ``core_clk`` and three ``cfg_clk`` periods more, until the core half of the bridge has left reset.
 
-The requester on the register port must share ``cfg_rst_n``.
-A request that the block took before a cfg reset and that is held high across it is not performed again, so a requester with a reset of its own could wait for an acknowledge that never comes.
+The requester on the register port should share ``cfg_rst_n``.
+A request that the block took before a cfg reset and that is held high across it is never performed again, so a requester with a reset of its own could wait for an acknowledge that never comes.
+A request raised while the port is in reset is performed once after it.
+The requester's rules are listed in the Quetzal-MUX interface document, section Register port.
 
 A reset of the core domain alone drops any block in progress, and that block never gets its end beat.
 The encoder must discard a block whose end beat is missing when the next start beat arrives on the same link.
 The DMA source and the MAC scheduler see ``dma_ready`` and ``grant_ready`` low while the core domain is in reset.
 Grants taken before the reset are lost and must be offered again.
-The memories are not cleared, but DMA beats taken shortly before the reset may not have been written.
+The memories are not cleared, but a DMA beat taken in the last few cycles before the domain entered reset is dropped (Quetzal-MUX interface document, section Where requests meet).
 
 The rules for software and DMA when requests meet, for example a DMA write to data that an accepted grant still reads, are in the Quetzal-MUX interface document, section Where requests meet.
 
@@ -90,14 +93,15 @@ The memories draw 54 mW at full rate, and the block's total power is taken from 
 Scan
 ====
 
-The block has full scan on eight chains, balanced to within one flop and stitched in the layout.
-``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
-In the RTL ``scan_out`` is driven low, so scan can only be simulated on the netlist.
+Every flop is a scan flop in the synthesized netlist, and the block will have eight chains, balanced to within one flop and stitched in the layout.
+``scan_in[i]`` will feed chain i and ``scan_out[i]`` end it.
+The chains are not stitched yet, so ``scan_out`` is tied low and ``scan_in`` is unread in the current netlist as in the RTL.
 
 ``scan_en`` must be 0 in functional operation.
 For shift, raise ``scan_en`` and clock both ``core_clk`` and ``cfg_clk`` with one 100 MHz clock.
 Chains that cross from ``cfg_clk`` to ``core_clk`` have a lockup latch, so the two clocks must be in phase during shift.
 ``scan_en`` also opens every clock gate, so every scan flop receives the shift clock.
+The sign-off shift mode times the block in this state, with ``scan_en`` held at 1 and both clocks at 10 ns.
 
 B1 stepping
 ===========

@@ -6,9 +6,8 @@ This document defines what you see at the ports and registers of ``qmux``.
 Everything a testbench needs to check the block from outside is here.
 How the block produces it is described in the Quetzal-MUX specification.
 
-The block has one parameter, ``LANES`` (3 or 4), which sets the number of lanes and encoder links.
-In the tables, ``N`` is a lane number from 0 to ``LANES`` - 1.
-The encoder-link ports of an absent lane are not built.
+The block is built with three lanes (``LANES`` = 3) and has the encoder links ``enc0`` to ``enc2``.
+In the tables, ``N`` is a lane number from 0 to 2.
 
 Ports
 =====
@@ -155,12 +154,12 @@ Every other input is sampled on the rising edge of the clock named beside it.
      - in
      - 8
      - shift clock
-     - Scan chain inputs, one per chain.
+     - Scan chain inputs, one per chain. Unread in the current netlist.
    * - ``scan_out``
      - out
      - 8
      - shift clock
-     - Scan chain outputs. Driven low in the RTL, because the chains are stitched in the layout.
+     - Scan chain outputs. Tied low in the RTL and in the current netlist, because the chains are not stitched yet.
 
 Handshakes
 ==========
@@ -185,11 +184,23 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The block drops ``cfg_ack``. You may raise ``cfg_req`` again from the next edge.
 
 Every access is acknowledged, including one to an unmapped address.
-``cfg_rdata`` keeps its value until the next acknowledge, and its value after a write is not defined.
-A request that the block has taken is not taken again until ``cfg_req`` has been low, even across a reset of the register port.
-Keep ``cfg_req`` low while the port is in reset, because whether a request raised during the reset is taken afterwards is free.
+``cfg_rdata`` keeps its value until the next acknowledge.
+A write returns in ``cfg_rdata`` the value that the register held before the write.
+
+You must follow these rules as the requester:
+
+* Raise ``cfg_req`` only while ``cfg_ack`` is low.
+* Hold ``cfg_rst_n`` low for at least two ``cfg_clk`` periods.
+* After power-up, keep ``cfg_req`` low for at least one ``cfg_clk`` edge before the first request.
+
+The block takes a request when it has seen ``cfg_req`` low since it last took one, and this condition is not reset.
+A request raised while the port is in reset is therefore taken once, after the reset ends.
+A request that was taken before a reset of the port and is held across it is never taken again, and only a new rise of ``cfg_req`` after it has been low starts the next access.
 A request raised in the first cycle after the reset ends is taken.
-Its acknowledge can come a few cycles later than usual, because the bridge stays in reset until its core half has been reset and released.
+Its acknowledge can come a few cycles later than usual, because the port stays in reset until the core half of the bridge has been reset and released.
+
+While the port is in reset, ``cfg_ack`` is low.
+``cfg_rdata`` may change in the first ``cfg_clk`` cycle of the reset and is 0 from the second.
 
 Descriptor
 ==========
@@ -227,6 +238,10 @@ Descriptor
 
 Each descriptor taken goes to the lowest-numbered lane that is enabled in CTRL and free, and its block leaves on that lane's encoder link.
 Blocks on one link leave in the order in which their descriptors were taken.
+
+The intake holds one descriptor at a time.
+``grant_ready`` is low for at least one cycle after every accepted descriptor, and it rises again once that descriptor has gone to a lane (or been dropped) and another enabled lane is free.
+A descriptor that is accepted while a lane is free, and finds every enabled lane disabled before it is dispatched, waits in the intake with ``grant_ready`` low until a lane is enabled.
 
 A descriptor is in error when TBS is 0 or when pointer + length is greater than 512.
 An error descriptor is accepted and dropped.
@@ -373,13 +388,13 @@ Counters are 32 bits wide and wrap.
    * - 0x00
      - ID
      - RO
-     - 0x514D01nn
-     - [31:16] 0x514D, [15:8] revision 1, [7:0] ``LANES`` (0x514D0104 with four lanes).
+     - 0x514D0103
+     - [31:16] 0x514D, [15:8] revision 1, [7:0] ``LANES`` (3).
    * - 0x04
      - CTRL
      - RW
-     - one bit per lane
-     - [3:0] LANE_EN. Bits of absent lanes read 0.
+     - 0x7
+     - [2:0] LANE_EN, one bit per lane. Bit 3 reads 0.
    * - 0x08
      - STATUS
      - W1C
@@ -389,12 +404,12 @@ Counters are 32 bits wide and wrap.
      - LANE_BUSY
      - RO
      - 0
-     - [3:0] lane holds a grant (its walker is busy or its packer holds bytes of a block).
+     - [2:0] lane holds a grant (its walker is busy or its packer holds bytes of a block).
    * - 0x10
      - GRANTS
      - RO
      - 0
-     - Descriptors accepted, error descriptors included.
+     - Descriptors accepted, error descriptors included. A descriptor is counted in the cycle after it is accepted.
    * - 0x14
      - SCRATCH
      - RW
@@ -428,23 +443,23 @@ Where it says the order is free, a testbench must accept either order.
    * - Case
      - Outcome
    * - Two lanes request one bank in one cycle.
-     - The bank grants one lane. The lane whose grant has the higher priority wins, and round robin decides among equal priorities. The other lane asks again in the next cycle. Each lane still receives its own words in address order. The relative order of blocks on different lanes is free.
+     - The bank grants one lane, and the other asks again in the next cycle. The lane whose grant has the higher priority wins. Among equal priorities the bank's round robin moves past each winner. While only lanes of equal priority request the bank, a lane loses at most once in a row to one other lane and at most twice in a row to two. A lane of higher priority, or a stream of DMA beats to the bank's pair, can hold a lane off the bank for as long as it continues. Each lane still receives its own words in address order. The relative order of blocks on different lanes is free.
    * - A DMA write and a lane read on one bank.
-     - The DMA write wins its two banks for one cycle and the lane read waits. The read never sees a partly written word. If the lane reads a word that the DMA beat rewrites, whether it gets the old or the new word is free, and a block can mix old and new words. You must not rewrite a region that an accepted grant still reads.
+     - The DMA write wins its two banks for one cycle and the lane read waits. A PDU beat accepted at edge a is written to its banks at edge a+3, where cycle k is the cycle that ends at edge k. A read of one of those banks granted up to cycle a+1 returns the old word, a read in cycle a+2 is held off by the claim, and a read granted from cycle a+3 on returns the new word. The grant cycle is not seen at the ports, so a block can mix old and new words. You must not rewrite a region that an accepted grant still reads.
    * - A DMA list write and a walker read on one list macro.
-     - The DMA write wins and the read waits. If the walker reads an entry of the beat, whether it gets the old or the new entry is free, and the four entries of one beat can be seen partly updated. You must not rewrite the list of an accepted grant.
+     - The DMA write wins and the read waits. A list beat accepted at edge a writes entries 4j and 4j + 1 at edge a+3 and entries 4j + 2 and 4j + 3 at edge a+4, and both list macros refuse walker reads in cycles a+2 and a+3. A walker that reads an entry of the beat can therefore see the four entries partly updated. You must not rewrite the list of an accepted grant.
    * - Two walkers read one list macro.
      - The macro serves one read per cycle, in round-robin order among the lanes. Both reads complete.
    * - A grant is offered while no enabled lane is free.
-     - ``grant_ready`` stays low and the descriptor waits at the port. If every lane is disabled in CTRL, it waits until a lane is enabled.
+     - ``grant_ready`` stays low and the descriptor waits at the port. If every lane is disabled in CTRL, it waits until a lane is enabled. A descriptor already accepted waits in the intake in the same way.
    * - A CTRL write clears the LANE_EN bit of a lane while a descriptor is accepted.
      - Whether a descriptor accepted before ``cfg_ack`` of the write rises goes to that lane is free. No descriptor accepted after ``cfg_ack`` rises goes to it.
    * - The core domain enters reset with grants, DMA beats and blocks in flight.
-     - Every grant taken and not finished is dropped, and a block in progress stops without its end beat. The PDU buffer and list memory keep their contents. Whether a DMA beat taken in the eight cycles before the domain entered reset was written, in whole or in part, is free.
+     - Every grant taken and not finished is dropped, and a block in progress stops without its end beat. The PDU buffer and list memory keep their contents. A DMA write that has not been performed when the domain enters reset is dropped. A PDU beat accepted at edge a is written only if the domain enters reset at edge a+3 or later. Of a list beat, entries 4j and 4j + 1 need the same, and entries 4j + 2 and 4j + 3 need edge a+4 or later.
    * - A register access while the core domain is in reset.
      - An access that the core domain had already performed completes once, with the data it read. An access not yet performed waits and is performed after the core domain leaves reset, on the reset register values. A write performed just before the reset is overwritten by the reset values.
    * - A register access while the register port is in reset.
-     - ``cfg_ack`` is low and ``cfg_rdata`` is 0. A request that was taken before the reset and is held across it is not taken again until ``cfg_req`` has been low and rises again. Whether an access that was under way when ``cfg_rst_n`` fell was performed is free, but it is never performed twice and it is not acknowledged after the reset.
+     - ``cfg_ack`` is low, and ``cfg_rdata`` is 0 from the second cycle of the reset. A request that was taken before the reset and is held across it is never taken again. A request raised during the reset is taken once after it. Whether an access that was under way when ``cfg_rst_n`` fell was performed is free, but it is never performed twice and it is not acknowledged after the reset.
    * - A STATUS bit is set by an event and cleared by a write in one cycle.
      - The set wins and the bit stays 1.
    * - A counter is read while it counts.

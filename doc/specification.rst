@@ -4,8 +4,9 @@ Quetzal-MUX specification
 
 Quetzal-MUX is the downlink MAC transport-block multiplexer of the baseband SoC.
 It takes grants from the MAC scheduler, walks each grant's scatter-gather list over a banked buffer of staged RLC PDUs, writes the MAC subheaders of 3GPP TS 38.321 (section 6.1.2), packs the bytes into 128-bit beats, pads each transport block to its size and streams it to the channel encoder.
-Four lanes build blocks in parallel (parameter ``LANES``, which the trial synthesis may set to 3), and throughput scales with their number.
-The block is one flat ASAP7 design (level and top module ``qmux``) of about 50,000 cells and ten SRAM macros, and ``core_clk`` runs at 1.06 GHz (943 ps) at the SS corner.
+Three lanes build blocks in parallel, and throughput scales with their number.
+The lane count is the parameter ``LANES``, set to 3 from the first synthesis (section Sizes and margins).
+The block is one flat ASAP7 design (level and top module ``qmux``) of about 67,500 cells and ten SRAM macros, and ``core_clk`` runs at 1.06 GHz (943 ps) at the SS corner.
 
 You find port names, widths, field layouts and register addresses in the Quetzal-MUX interface document, and they are not repeated here.
 
@@ -17,7 +18,8 @@ Grant intake
 
 The MAC scheduler offers one descriptor per grant on the grant port.
 The block registers the descriptor at the west edge, checks it and hands it to the lowest-numbered lane that is free and enabled in CTRL.
-``grant_ready`` is high only while such a lane exists and has not been promised to a descriptor already taken.
+The intake holds one descriptor at a time and raises ``grant_ready`` again only after that descriptor has left, and only while a free enabled lane exists that is not being dispatched to.
+A held descriptor waits in the intake while no enabled lane is free, for example after every enabled lane has been disabled.
 A descriptor that fails its check is taken and dropped, and it sets STATUS.DESC_ERR.
 
 A lane walks one grant at a time.
@@ -69,7 +71,11 @@ DMA
 The DMA port fills the PDU buffer and the list memory.
 A PDU beat writes one word into each bank of a facing pair, and a list beat writes four entries over two cycles.
 A DMA write always wins over a lane read of the same bank or a walker read of the same list macro.
-The staged DMA beat claims its banks one cycle ahead, so the arbiters see the claim as a registered input and the request loop does not grow.
+
+A beat is registered at the west edge, staged in the channel of its bank pair and then placed in the bank issue registers, so a PDU word reaches its macro three cycles after the beat is accepted.
+The staged beat claims its two banks one cycle before the write takes their issue registers, so the arbiters see the claim as a registered input and the request loop does not grow.
+A list beat is written as two pairs of entries in consecutive cycles, and both list macros refuse walker reads in the two cycles in which the writes take their issue registers.
+Which reads see the old and which the new contents is given in the Quetzal-MUX interface document, section Where requests meet.
 
 Registers
 ---------
@@ -153,8 +159,13 @@ Bank arbitration
 ----------------
 
 Each bank arbiter grants the requesting lane whose grant has the highest priority and uses round robin among lanes of equal priority, in the manner of the output-channel arbiter of "Mesh-of-Tree Based Scalable Network-on-Chip Architecture" (section IV.B).
+After every grant the bank's rotation moves to the lane after the winner, so the winner goes behind every other lane.
 A bank claimed by a DMA write grants no lane in that cycle.
-The priority compare is done once at dispatch, and the arbiters see only registered rank bits and registered round-robin state.
+The priority compare is done once at dispatch, and the arbiters see only registered rank bits and a registered precedence matrix that holds the rotation.
+
+Priority is strict.
+A lane of higher priority, or a stream of DMA beats to one bank pair, can hold a lane off a bank for as long as it continues.
+The scheduler sets priorities knowing this, and the limits among equal priorities are given in the Quetzal-MUX interface document, section Where requests meet.
 
 Request loop and read pipeline
 ------------------------------
@@ -197,7 +208,12 @@ This bound is needed because beats and steps do not keep a fixed ratio (see the 
 The walker stops issuing when its credit count is at most ``CREDIT_STOP`` (2) or its outstanding steps reach ``STEP_DEPTH``.
 The stop flag is a register computed from the next-state counts, and its compare is the last step of the request loop.
 
-An idle lane with an empty packer holds exactly ``BUFFER_BEATS`` credits and no outstanding step, and an RTL assertion checks this.
+The packer takes at most one step per cycle and writes one beat per cycle.
+A step that completes two beats costs it one extra cycle.
+A last step that starts late in a beat can complete three (two full beats and the final partial one, for example a 19-byte step that starts at residue 15), and the packer then spends two extra cycles on it.
+Its credits still follow the ceiling count above, because the partial beat was counted when the block reached it.
+
+An idle lane with an empty packer holds exactly ``BUFFER_BEATS`` credits and no outstanding step, and an RTL assertion in the top checks this.
 Further assertions check that the output buffer and both packer queues never overflow.
 
 B1 site
@@ -228,18 +244,22 @@ No flop has an asynchronous reset, because the kit's scan flops have none, and e
      - ``core_rst_n`` synchronized into ``core_clk``. Every core flop except the core half of the bridge.
    * - ``cfg_rst_s``
      - ``cfg_rst_n`` synchronized into ``cfg_clk``.
+   * - Bridge reset request
+     - A ``cfg_clk`` flop, set by ``cfg_rst_s`` and held until ``bridge_core_rst`` is seen back in ``cfg_clk``.
    * - ``bridge_core_rst``
-     - ``cfg_rst_s`` synchronized again into ``core_clk``. The core half of the bridge.
+     - The bridge reset request synchronized into ``core_clk``. The core half of the bridge.
    * - ``bridge_cfg_rst``
-     - ``cfg_rst_s``, or ``bridge_core_rst`` synchronized back into ``cfg_clk``. The cfg half of the bridge.
+     - ``cfg_rst_s``, or the bridge reset request, or ``bridge_core_rst`` synchronized back into ``cfg_clk``. The cfg half of the bridge.
 
-The core half of the bridge therefore enters reset only after the cfg half, and the cfg half leaves reset only after the core half.
+The request flop keeps a short cfg reset from being missed by the core half, whatever the phase of the two clocks.
+The core half of the bridge therefore enters reset only after the cfg half, and the cfg half leaves reset only after the core half has left it.
 Every handshake output is gated with the reset of its domain (``grant_ready``, ``dma_ready`` and each ``encN_valid`` with ``core_rst``, ``cfg_ack`` with ``bridge_cfg_rst``), so no port completes a transfer while the logic behind it is in reset.
 
 Reset of the core domain alone
 ------------------------------
 
 In-flight grants, DMA beats and blocks are dropped, the register file returns to its reset values and ``grant_ready``, ``dma_ready`` and every ``encN_valid`` go low.
+The macros are kept idle while the domain is in reset, so a DMA write that has not been performed by the first cycle of reset is dropped, even one already at the macro pins.
 A block cut off by the reset is not finished on its link.
 The bridge keeps its state.
 A register access that the core half has already performed completes once, with the data it read, and an access not yet performed waits until the core domain leaves reset.
@@ -247,18 +267,21 @@ A register access that the core half has already performed completes once, with 
 Reset of the cfg domain alone
 -----------------------------
 
-The bridge returns to idle, ``cfg_ack`` goes low and ``cfg_rdata`` reads 0.
+The bridge returns to idle, ``cfg_ack`` goes low and ``cfg_rdata`` is cleared.
 The datapath and the register file run on.
 A request that was taken before the reset and is held across it is not performed again, because the cfg half waits to see ``cfg_req`` low first.
+That condition has no reset, so a request raised while the port is in reset is taken once after it.
 
 Register bridge
 ---------------
 
 The cfg half registers ``cfg_req``.
-When it sees a new request, it captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into hold registers and raises its request flag.
+It takes a request when it sees ``cfg_req`` high, is out of reset and has seen ``cfg_req`` low since it last took one.
+It then captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into hold registers and raises its request flag.
 The core half synchronizes the flag, and when it sees the flag high with its own acknowledge flag low and ``core_rst`` low, it performs the access on the register file for one cycle, captures the read data in a hold register and sets its acknowledge flag.
 The cfg half synchronizes the acknowledge flag and, at the edge at which it arrives, loads ``cfg_rdata`` from the hold register and raises ``cfg_ack``.
 The return to idle follows the four phases in the same way.
+The read data are captured on writes as well, so a write returns the value that the register held before it.
 The request and acknowledge flags cross through synchronizers, and the held address, write data, write enable and read data are stable whenever they are sampled.
 
 Clocks and test
@@ -279,22 +302,23 @@ The test enable of every gate is ``scan_en``.
 Scan
 ----
 
-Every flop is a scan flop.
-Eight chains are balanced to within one flop and stitched by location after global placement.
-A chain that crosses from ``cfg_clk`` to ``core_clk`` gets a lockup latch (``DLLx1``), and no chain ends on the first stage of a synchronizer.
-Spare flops are placed in the chains.
+Every flop becomes a scan flop (``SDFHx1``) in the synthesized netlist, before any step reads the constraints.
+The scan enable has its own buffer tree in the flow, and with it the scan enable meets the 40% port budget at 943 ps (runs records r04 and r05).
+The eight chains are not stitched yet, so in the current netlist ``scan_out`` is tied low and ``scan_in`` is unread.
+When they are stitched, they will be balanced to within one flop and ordered by location after global placement.
+A chain that crosses from ``cfg_clk`` to ``core_clk`` gets a lockup latch (``DLLx1``), no chain ends on the first stage of a synchronizer, and the spare flops are placed in the chains.
 
 In the functional mode (``func``) ``scan_en`` is held at 0.
-In the shift mode (``shift``) both clocks run at 10 ns and ``scan_en`` is left free, in the sign-off constraints as well as in the flow's own.
-Holding it at 1 would stop OpenSTA from passing a clock edge through the clock gates, which would leave the gated flops without a clock and hide their hold paths.
-A scan flop without a clock in the shift mode is therefore an error.
+In the sign-off shift mode (``shift``) both clocks run at 10 ns and ``scan_en`` is held at 1.
+OpenSTA as installed still clocks every flop behind the ``ICGx1`` gates in that mode, and sign-off checks that every register clock pin has a clock in each mode.
+The flow's own constraints leave ``scan_en`` free, so that hold repair also covers the shift paths.
 The outline reserves room for about 3,000 shift hold buffers.
 
 Floorplan and clocking
 ======================
 
 The outline is a rectangle twice as tall as wide at 52% utilization, counted as OpenROAD counts it (standard cells with spares, plus macros, over the core).
-It is fixed at RTL freeze from the trial synthesis, and the first estimate is 142 x 284 um (section Sizes and margins).
+It is set from the synthesized area at 155.52 x 311.04 um (section Sizes and margins) and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +326,16 @@ It is fixed at RTL freeze from the trial synthesis, and the first estimate is 14
 
    * - Region
      - Contents
-   * - North strip (about 45 um)
+   * - North strip (about 57 um)
      - Packers of lanes 0 and 1, the register bridge and file, the reset synchronizers, and the pins of the register port, clocks, resets and scan.
-   * - Bank field (about 190 um)
+   * - Bank field (about 192 um)
      - Eight banks as four facing pairs, two pairs in each of two rows. The pair channels hold the bank registers and the DMA staging. The walkers and arbiters lie in the channel between the rows, and the list macros beside the bank field next to them.
-   * - South strip (about 45 um)
-     - Packers of lanes 2 and 3.
+   * - South strip (about 57 um)
+     - Packer of lane 2.
    * - West edge
      - Grant and DMA intake registers at their pins.
    * - East edge
-     - Encoder pins in lane order, lane 0 northmost (lanes 0 and 1 on the north part, 2 and 3 on the south part), with each lane's output register at its pins.
+     - Encoder pins in lane order, lane 0 northmost (lanes 0 and 1 on the north part, lane 2 on the south part), with each lane's output register at its pins.
 
 Data flows from west to east.
 Grants and DMA beats enter on the west, read data leave the pair channels toward the lane strips, and every encoder link leaves on the east.
@@ -345,56 +369,86 @@ Spare flops are clocked by ungated clock leaves of their domain.
 Sizes and margins
 =================
 
-Every figure in this section is an estimate made before synthesis.
+Figures marked with a run come from the record of that run in runs/.
+The others are estimates made before layout, and every figure on a path through a macro rests on its typical-only model.
 
-Area and outline
-----------------
+Lane count and area
+-------------------
+
+The block was planned at about 50,000 cells with four lanes.
+The first synthesis gave far more, mostly in the flops of the packers' twelve-beat buffers and queues, so ``LANES`` was set to the count that comes nearest 50,000.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 24 24
 
-   * - Item
-     - Area (um2)
-   * - Standard cells: 50,000 at an average of about 0.163 um2
-     - 8,150
-   * - Spare groups: 170 at 1.5 um2
-     - 255
-   * - Banks: 8 x 16.72 x 84 um
-     - 11,236
-   * - List macros: 2 x 16.72 x 42 um
-     - 1,404
-   * - Total
-     - 21,045
-   * - Core at 52% utilization
-     - 40,470
+   * - Synthesis
+     - Cells
+     - Run
+   * - Four lanes
+     - 87,092
+     - r01
+   * - Three lanes
+     - 67,706
+     - r01
+   * - Three lanes, RTL as built
+     - 67,547
+     - r05
 
-A 2:1 rectangle of 40,470 um2 is 142.2 x 284.5 um, which gives the 142 x 284 um outline.
+Both counts include the ten macros.
+The design stays about 35% over the planned 50,000 cells, and no function was cut to reduce it.
 
-The storage that the units need is a check on the average cell area.
-Counting the registers of the design (twelve output beats of 158 bits and eight 128-bit word queue entries per lane, about 280 flops per bank, the DMA staging and the rest) gives about 22,700 flops, of which the four packers hold about 15,600.
-As ``SDFHx1`` scan flops (0.365 um2) they alone take about 8,300 um2.
-With the other 27,000 cells at about 0.09 um2, the standard cells come to about 10,750 um2, and the outline grows to about 151 x 302 um with 215 spare groups.
-The trial synthesis decides between the two figures, and the outline and spare count are fixed from its area.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (three lanes)
+     - Value
+     - Run
+   * - Cells without buffers and ties
+     - 62,794
+     - r05
+   * - Flops
+     - 18,599
+     - r05
+   * - Logic area
+     - 9,524 um2
+     - r01
+   * - Outline
+     - 155.52 x 311.04 um
+     - r05
+   * - Utilization with spares
+     - 52.6%
+     - r05
+   * - Spare groups
+     - 261 (399.6 of 11,516.7 um2, 3.47%)
+     - r05
+   * - Largest flop-to-group distance
+     - 17.8 um
+     - r05
+
+The outline follows from the synthesized area (r01, three lanes).
+The logic takes 9,524 um2, the scan flops add 1,356 um2 (``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``), spares at 3.1% add 348 um2, taps 116 um2 and the macros 12,640 um2.
+The 23,984 um2 in all fill a core of about 46,100 um2 at 52%.
+With a core margin of 2.16 um, a die twice as tall as wide is then 155.07 um wide, and the width is rounded up to a multiple of 1.08 um so that the height stays on the 2.16 um grid of rows and M4 tracks.
 
 Bank field and channels
 -----------------------
 
-Two rows of 84 um macros take 168 um, and the channel between the rows takes about 22 um, so the bank field is about 190 um tall.
-That channel holds the four walkers and eight arbiters, about 1,400 um2 of cells (walkers of about 450 flops each plus their logic), which at 60% local utilization fill about 22 um over the roughly 110 um of channel left between the west intake and the list macros.
-The two lane strips of 45 um and the bank field come to 280 um, which leaves 4 um of the 284 um height for halos.
+The core is 151.2 x 306.7 um.
+Two rows of 84 um macros and a central channel of 24.3 um make a bank field of about 192 um, which leaves two lane strips of 57.2 um.
+The central channel holds the three walkers and the eight arbiters.
+The north strip holds two packers and the south strip one, so the south strip has room to spare.
 
-A pair channel holds the registers of two banks and the DMA staging of the pair, about 825 flops (300 um2) plus gates, clock gates and the reserved hold buffers, about 420 um2 in all.
-At 60% local utilization over the 84 um height of the pair, that is 8.3 um, so a pair channel is about 10 um wide with its halos.
-Across the die, 142 um holds the west intake (about 12 um), two pairs of 43.4 um each, about 12 um between the pairs, and the list macro column of 16.7 um with its halo, which leaves about 12 um on the east side for the encoder paths.
-
-Each lane strip holds two packers of about 7,800 flops together, about 4,000 um2 with their logic, which fill the 142 x 45 um strip at about 62%.
+Across the core, five macro widths (the four bank columns and the list macros, 16.72 um each), two pair channels of 20.52 um, a gap of 2.16 um between the pairs and a list channel of 7.56 um take 134.4 um.
+The remaining 16.8 um is split between the west column (intake registers) and the east column (output stages).
+A pair channel holds the registers of two banks, the DMA staging of the pair and the reserved hold buffers, about 420 um2, which needs about 8.3 um of width at 60% local utilization, so the 20.52 um channel has ample room.
 
 Longest crossbar path
 ---------------------
 
 The longest crossbar path runs from the read register of a south-row bank to the crossbar register of lane 0.
-It crosses the bank field (about 190 um) and about 85 um from the west pair channel toward lane 0, about 275 um in all, on M5 or M7 over the macros.
+It crosses the bank field (about 192 um) and about 85 um from the west pair channel toward lane 0, about 275 um in all, on M5 or M7 over the macros.
 With the kit's extraction values for M5 (about 19 ohm and 0.17 fF per um), the wire is about 5.3 kohm and 47 fF, so it needs three or four repeaters and costs about 150 ps at SS.
 With clock-to-output, the 8:1 select, setup and 28 ps of uncertainty, the path uses about 340 ps of the 943 ps cycle.
 
@@ -435,24 +489,23 @@ An eight-beat buffer would have left a window of five beats in B1, only just eno
 
 A step stays outstanding for at least five cycles (four of read latency and one to be taken), plus the registered step pulse, so the eight queue entries sustain one step per cycle.
 
+On the random-grant workload the RTL bench measures 14.06 bytes per cycle per lane and 42.18 in all over 3,686 cycles (bench run ``workload``, from commit b093933 on), against the specification's 8 bytes per cycle per lane.
+
 List-read rate
 --------------
 
-Each list macro serves one read per cycle, so the two macros serve two entries per cycle for four lanes, or 0.5 entries per cycle per lane when all four read at full rate.
-A walker's two prefetch slots give about the same limit, because each slot is busy for about four cycles from request to decision.
+Each list macro serves one read per cycle, so the two macros serve two entries per cycle for three lanes, or about 0.67 entries per cycle per lane when all three read at full rate.
+A walker's two prefetch slots give a limit of about 0.5, because each slot is busy for about four cycles from request to decision.
 A lane therefore keeps 8 bytes per cycle only while its entries average at least 16 output bytes.
 On the random-grant workload an entry averages about 660 output bytes, so list reads limit a lane only during a run of short control elements.
 
 Spare-cell share
 ----------------
 
-The cells of a group take 1.34 um2 in the kit's LVT library (two ``SDFHx1`` take 0.73 um2 of it), and 1.5 um2 with its tie cells.
-170 groups take 255 um2, which is 3.1% of 8,150 um2 of standard cells, above the 3% of the specification.
-At 10,750 um2 of standard cells they would be 2.4%, so the group count is set from the synthesized area.
-
-On a square grid of pitch g, no point is more than g from a grid point in Manhattan distance, so a 15 um grid leaves a 10 um margin on the 25 um rule.
-Over the roughly 27,800 um2 of core outside the macros it gives about 125 groups, and the pair channels and the extra groups near the credit logic and the register file bring the total to 170.
-A pair channel is 84 um long, so two groups at its quarter points leave a flop at either end up to 26 um away, and those ends are covered by the groups in the neighbouring channel or lane strip.
+The cells of a group take 1.34 um2 in the kit's LVT library (two ``SDFHx1`` take 0.73 um2 of it), and about 1.5 um2 with its tie cells.
+The placed design has 261 groups, 3.47% of the standard-cell area against the specification's 3% (r05).
+They lie on a grid of 11.85 um, with two in every pair channel, extra groups beside the credit logic and the register file, and three more at flops that the grid did not reach.
+On a square grid of pitch g, no point is more than g from a grid point in Manhattan distance, and the largest distance from a flop to a group is 17.8 um against the limit of 25 um (r05).
 
 IR drop
 -------
@@ -480,8 +533,9 @@ Formal models
 -------------
 
 Two Murphi models check the protocols that order the data, at the smallest size at which requests collide.
-You run them with ``make model``, outside CI, using Rumur, and each must finish within five minutes.
+You run them with ``make model``, outside CI, using Rumur with four threads, and each must finish within five minutes.
 Each counterexample that a model finds becomes a bench case.
+Neither model has a liveness property, because Rumur checks one in a single-threaded pass after the search, and deadlock is found by Rumur's own deadlock check instead.
 
 .. list-table::
    :header-rows: 1
@@ -491,11 +545,30 @@ Each counterexample that a model finds becomes a bench case.
      - Covers
      - Leaves out
    * - ``bank_protocol``
-     - Two lanes and two banks: word requests in address order, per-bank arbitration by priority and then round robin, DMA claims, the fixed-length read pipeline and the return to each lane. Properties: words reach each lane in order, at most one bank returns to a lane in a cycle, no deadlock.
-     - Data values, rows and list reads, resets and registers, priorities beyond two levels, and more lanes and banks. A lane that can hold back its next request in any cycle stands in for the credit loop, and a grant can go to any idle lane.
+     - Two lanes and one bank pair: word requests in address order, per-bank arbitration by priority and then round robin, DMA claims, the fixed-length read pipeline and the return to each lane. Properties: words reach each lane in order, at most one bank returns to a lane in a cycle, a lane loses at most once in a row to a lane of equal priority, no deadlock.
+     - Data values, rows and list reads, resets and registers, priorities beyond two levels, and more lanes and banks. A lane that can hold back its next request in any cycle stands in for the credit loop. Starvation by a higher priority or by DMA is allowed and not checked.
    * - ``credit_loop``
-     - The walker-to-packer loop cycle by cycle on byte positions, at thresholds 2 and 3: credits by output beats, outstanding steps against the queue depth, the packer's take of one step per cycle with an extra cycle for a step that completes two beats, the output buffer and an encoder that can stall in any cycle. SDU streams of unaligned, 1-byte, aligned 16-byte and aligned 17-byte SDUs. Properties: no buffer or queue overflow, no deadlock, full credit and no outstanding step when idle.
-     - Byte values, the bank field and list memory, more than one lane, resets.
+     - The walker-to-packer loop cycle by cycle on byte positions, at thresholds 2 and 3: credits by output beats, outstanding steps against the queue depth, the packer's take of one step per cycle with an extra cycle for a step that completes two beats, the output buffer and an encoder that can stall in any cycle. Each start state draws its SDUs from one family: 1-byte, aligned 16-byte, 8-byte at offset 12, aligned 17-byte, or 1-byte and aligned 16-byte back to back. Properties: no buffer or queue overflow, no deadlock, full credit and no outstanding step when idle.
+     - Byte values, the bank field and list memory, more than one lane, resets, mixed SDU families in one block, and steps that complete three beats (the bench case ``truncation`` contains one).
+
+Both models were run with no error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``bank_protocol``
+     - 2,246,032
+     - 109 s
+     - no error
+   * - ``credit_loop``
+     - 9,998,458
+     - 135 s
+     - no error
 
 Testbench
 ---------
@@ -544,7 +617,4 @@ In most grants the list fills its block exactly, in one grant in eight it leaves
 Throughput counts every byte delivered on the encoder links, from the edge at which the first grant is taken to the last end beat.
 ``bytes_per_cycle`` is that byte count divided by the number of ``core_clk`` cycles, and ``lane_bytes_per_cycle`` is ``bytes_per_cycle`` divided by ``LANES``.
 The specification requires at least 8 bytes per cycle per lane.
-The bench prints ``FIGURE lane_bytes_per_cycle``, ``FIGURE bytes_per_cycle`` and ``FIGURE cycles``.
-
-This document records no result.
-Results are kept with the runs that produced them.
+The bench prints ``FIGURE lane_bytes_per_cycle``, ``FIGURE bytes_per_cycle`` and ``FIGURE cycles``, and the measured figures are given in section Credit window and throughput.
