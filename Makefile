@@ -19,14 +19,17 @@ ci-checks:
 	$(MAKE) model-check model-check-bad
 	@echo "ci: documents"
 	$(MAKE) docs-check
-	@echo "ci: lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	@echo "ci: lock, design, bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	@echo "ci: flow through global placement"
 	$(MAKE) place-gp
 	@echo "ci: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) floorplan-check floorplan-check-bad
+	$(MAKE) check-targets check-targets-bad CHECK_TARGETS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	@echo "ci: four-state reset check of the synthesized netlist"
+	$(MAKE) xcheck xcheck-bad
 
 # RTL lint
 lint:
@@ -51,7 +54,7 @@ model-check-bad:
 
 # every document parses without a warning
 docs-check:
-	for doc in doc/*.rst runs/*.rst tb/README.rst model/murphi/NOTES.rst; do \
+	for doc in doc/*.rst runs/*.rst tb/README.rst model/murphi/NOTES.rst scripts/README.rst flow/README.rst; do \
 	  $(PYTHON) -m docutils --halt=2 --report=2 $$doc /dev/null || exit 1; done
 
 cases:
@@ -62,6 +65,7 @@ model:
 	model/murphi/run.sh
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # the floorplan check must fail on settings with the wrong top layer
 floorplan-check-bad:
