@@ -40,7 +40,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
    * - R4
      - The ready and valid outputs were flops with synchronous reset. At the first edge of reset a grant or DMA beat completed its handshake and was then discarded, and ``enc0_valid`` stayed high into reset.
      - high
-     - Each handshake output is gated with its domain's synchronized reset. Reset entry and exit are defined as the second edge after the pin changes.
+     - Each handshake output is gated with its domain's synchronized reset. Reset entry and exit are defined by the edge count after the pin changes (the third ``core_clk`` edge for the core domain, the second ``cfg_clk`` edge for the cfg domain).
      - Bench ``core_reset`` and ``cfg_reset``: resets at several phases in mid-traffic, no transfer in reset, an access in the first cycle after.
      - covered
    * - R5

@@ -170,7 +170,8 @@ The sender must hold valid and its fields until that edge.
 No ready output depends combinationally on its valid input, and no valid output on its ready input.
 
 While a domain is in reset, its handshake outputs (``grant_ready``, ``dma_ready``, every ``encN_valid`` and ``cfg_ack``) are low, so no transfer completes.
-A domain enters reset at the second edge of its clock after its reset pin falls and leaves it at the second edge after the pin rises.
+The core domain enters reset at the third ``core_clk`` edge after ``core_rst_n`` falls and leaves it at the third edge after the pin rises.
+The cfg domain enters reset at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and leaves it at the second edge after the pin rises.
 The Quetzal-MUX specification, section Resets, gives the detail.
 
 Register port

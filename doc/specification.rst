@@ -231,7 +231,12 @@ Resets
 ======
 
 Each domain has its own reset pin, and its clock must run while the pin is low.
-Each pin passes through a two-flop synchronizer, so the domain enters reset at the second edge of its clock after the pin falls and leaves it at the second edge after the pin rises.
+Each pin passes through a two-flop synchronizer.
+The core domain registers the synchronized reset once more before it is spread, so it enters reset at the third ``core_clk`` edge after ``core_rst_n`` falls and leaves it at the third edge after the pin rises.
+The cfg domain enters reset at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and leaves it at the second edge after the pin rises.
+
+The extra core register has one copy for the logic and one for each handshake output of the core domain (``grant_ready``, ``dma_ready`` and each ``encN_valid``), placed at its pins.
+One reset net cannot reach both die edges within the output budgets (run r06 missed by 129.5 ps on ``enc2_valid``), while the copies see the same value in every cycle.
 No flop has an asynchronous reset, because the kit's scan flops have none, and every other flop resets synchronously.
 
 .. list-table::
@@ -241,7 +246,7 @@ No flop has an asynchronous reset, because the kit's scan flops have none, and e
    * - Reset
      - Source and scope
    * - ``core_rst``
-     - ``core_rst_n`` synchronized into ``core_clk``. Every core flop except the core half of the bridge.
+     - ``core_rst_n`` synchronized into ``core_clk`` and registered once more. Every core flop except the core half of the bridge. Its copies gate the core handshake outputs.
    * - ``cfg_rst_s``
      - ``cfg_rst_n`` synchronized into ``cfg_clk``.
    * - Bridge reset request

@@ -1,11 +1,8 @@
 # Trees for the scan enable and the core reset
 
-# The resizer strings the 19,000 scan enable loads and the core reset's
-# loads along buffer chains up to 18 deep, which miss setup by up to half a
-# cycle. Build each as a tree by location instead: leaf buffers for tiles of
-# loads, middle buffers for groups of leaves and top buffers for tiles of a
-# quarter of the core height. The resizer then adds repeaters on the long
-# top wires.
+# Rebuild both nets as trees by location before the resizer sees them. It
+# strings such loads along buffer chains up to 18 deep, which miss setup by
+# up to half a cycle.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -176,7 +173,8 @@ proc build_tree {root_net prefix} {
     $iterm connect $root_net
   }
 
-  # build the three levels
+  # Build leaves over 10 um tiles, middles over 40 um tiles and tops over a
+  # quarter of the core height. The resizer adds repeaters on the top wires.
   set leaves [drive_groups $block [group_by_tile $tree_sinks [expr {10 * $dbu}] 24] \
     [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}_leaf]
   set middles [drive_groups $block [group_by_tile $leaves [expr {40 * $dbu}] 16] \
@@ -194,15 +192,15 @@ proc build_tree {root_net prefix} {
 # build the scan enable tree
 build_tree [[$block findBTerm scan_en] getNet] scan_enable
 
-# build the core reset tree from the synchronizer's last stage
+# build the core reset tree from the register behind the synchronizer
 set reset_root ""
 foreach inst [$block getInsts] {
-  if {[string match {u_reset_sync.core_chain.q*} [string map {\\ {}} [$inst getName]]]} {
+  if {[string match {u_reset_sync.core_rst$*} [string map {\\ {}} [$inst getName]]]} {
     set reset_root [[$inst findITerm QN] getNet]
   }
 }
 if {$reset_root eq ""} {
-  utl::error FLW 702 "core reset synchronizer u_reset_sync.core_chain.q not found"
+  utl::error FLW 702 "core reset register u_reset_sync.core_rst not found"
 }
 
 # The synthesized inverter that makes the active-high reset drives most of

@@ -68,16 +68,20 @@ module qmux
   localparam int LINKS = 3;
 
   // resets
-  logic core_rst;
-  logic bridge_core_rst;
-  logic bridge_cfg_rst;
+  logic             core_rst;
+  logic [LANES+1:0] port_rst;
+  logic             bridge_core_rst;
+  logic             bridge_cfg_rst;
 
-  qmux_reset_sync u_reset_sync (
+  qmux_reset_sync #(
+    .PORTS (LANES + 2)
+  ) u_reset_sync (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
     .core_rst_n      (core_rst_n),
     .cfg_rst_n       (cfg_rst_n),
     .core_rst        (core_rst),
+    .port_rst        (port_rst),
     .bridge_core_rst (bridge_core_rst),
     .bridge_cfg_rst  (bridge_cfg_rst)
   );
@@ -153,6 +157,7 @@ module qmux
   ) u_grant (
     .clk              (core_clk),
     .rst              (core_rst),
+    .port_rst         (port_rst[0]),
     .grant_valid      (grant_valid),
     .grant_desc       (grant_desc),
     .grant_ready      (grant_ready),
@@ -180,6 +185,7 @@ module qmux
   qmux_dma u_dma (
     .clk             (core_clk),
     .rst             (core_rst),
+    .port_rst        (port_rst[1]),
     .scan_en         (scan_en),
     .dma_valid       (dma_valid),
     .dma_addr        (dma_addr),
@@ -352,6 +358,7 @@ module qmux
     qmux_packer u_packer (
       .clk               (core_clk),
       .rst               (core_rst),
+      .port_rst          (port_rst[lane + 2]),
       .scan_en           (scan_en),
       .step_valid        (step_valid[lane]),
       .step_first        (step_first[lane]),

@@ -5,6 +5,7 @@ module qmux_dma
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      port_rst,
   input  logic                      scan_en,
   input  logic                      dma_valid,
   input  logic [10:0]               dma_addr,
@@ -35,7 +36,7 @@ module qmux_dma
   logic [1:0][63:0] list_data_q;
 
   // accept a beat
-  assign dma_ready = ready_q & ~rst;
+  assign dma_ready = ready_q & ~port_rst;
   assign accept = dma_valid & dma_ready;
 
   // Drop ready for the cycle after a list beat, because its four entries take two writes per list macro.

@@ -7,6 +7,7 @@ module qmux_grant
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        port_rst,
 
   input  logic                        grant_valid,
   // Reserved descriptor bits are ignored.
@@ -53,7 +54,7 @@ module qmux_grant
   logic [LANES-1:0][2:0]       lane_priority_next;
 
   // accept at the west edge
-  assign grant_ready = ready_q & ~rst;
+  assign grant_ready = ready_q & ~port_rst;
   assign accept = grant_valid & grant_ready;
 
   // Load on ready alone to keep grant_valid off the descriptor enables. The

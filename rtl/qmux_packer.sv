@@ -5,6 +5,7 @@ module qmux_packer
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   input  logic         step_valid,
@@ -423,7 +424,7 @@ module qmux_packer
   end
 
   // drive the encoder link
-  assign enc_valid = out_valid_q && !rst;
+  assign enc_valid = out_valid_q && !port_rst;
   assign enc_data = out_q.data;
   assign enc_sop = out_q.sop;
   assign enc_eop = out_q.eop;

@@ -1,13 +1,16 @@
 // Reset synchronizers
 
-module qmux_reset_sync (
-  input  logic core_clk,
-  input  logic cfg_clk,
-  input  logic core_rst_n,
-  input  logic cfg_rst_n,
-  output logic core_rst,
-  output logic bridge_core_rst,
-  output logic bridge_cfg_rst
+module qmux_reset_sync #(
+  parameter int PORTS = 5
+) (
+  input  logic             core_clk,
+  input  logic             cfg_clk,
+  input  logic             core_rst_n,
+  input  logic             cfg_rst_n,
+  output logic             core_rst,
+  output logic [PORTS-1:0] port_rst,
+  output logic             bridge_core_rst,
+  output logic             bridge_cfg_rst
 );
 
   logic core_rst_n_sync;
@@ -23,7 +26,21 @@ module qmux_reset_sync (
     .q(core_rst_n_sync)
   );
 
-  assign core_rst = ~core_rst_n_sync;
+  // Register the synchronized reset once more before it is spread. Each
+  // handshake output gets its own copy, placed at its pins, because one net
+  // cannot reach both die edges within the output budgets. The keep stops
+  // synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_rst <= ~core_rst_n_sync;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      port_rst[port] <= ~core_rst_n_sync;
+    end
+  end
 
   // synchronize cfg reset
   qmux_sync #(.WIDTH(1)) cfg_chain (

@@ -198,6 +198,7 @@ module qmux_tb;
 
   // track each reset domain
   logic core_sync = 1'b1;
+  logic core_staged = 1'b1;
   logic core_in_reset = 1'b1;
   logic cfg_sync = 1'b1;
   logic cfg_in_reset = 1'b1;
@@ -211,7 +212,8 @@ module qmux_tb;
     logic pin;
     pin = core_rst_n;
     #(core_input_delay_ns / 2.0);
-    core_in_reset = core_sync;
+    core_in_reset = core_staged;
+    core_staged = core_sync;
     core_sync = !pin;
   end
 
@@ -622,7 +624,7 @@ module qmux_tb;
       take_grant();
       take_dma();
       for (int lane = 0; lane < LANES; lane++) take_beat(lane);
-      if (core_sync && !core_in_reset) enter_core_reset();
+      if (core_staged && !core_in_reset) enter_core_reset();
     end
   end
 
@@ -1079,15 +1081,15 @@ module qmux_tb;
   endtask
 
   task automatic wait_core_reset_entry();
-    while (!(core_sync && !core_in_reset)) @(posedge core_clk);
+    while (!(core_staged && !core_in_reset)) @(posedge core_clk);
   endtask
 
   task automatic wait_core_reset_exit();
-    while (!(!core_sync && core_in_reset)) @(posedge core_clk);
+    while (!(!core_staged && core_in_reset)) @(posedge core_clk);
   endtask
 
   task automatic wait_core_running();
-    while (core_sync || core_in_reset) @(posedge core_clk);
+    while (core_sync || core_staged || core_in_reset) @(posedge core_clk);
   endtask
 
   task automatic wait_cfg_running();
