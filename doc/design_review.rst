@@ -36,7 +36,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The clock-gate wrapper ORs the synchronized reset into every enable, as built. Control bits are never placed in a gated data group.
      - Gate-level bench runs from random and all-ones flop states. Four-state Icarus run with no control output unknown after reset.
-     - open: four-state Icarus run and gate-level runs not run yet
+     - open: the four-state Icarus run on the synthesized netlist passes (``make xcheck``, in CI); sign-off's gate-level runs wait for the final netlist
    * - R4
      - The ready and valid outputs were flops with synchronous reset. At the first edge of reset a grant or DMA beat completed its handshake and was then discarded, and ``enc0_valid`` stayed high into reset.
      - high
