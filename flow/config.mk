@@ -70,7 +70,7 @@ export GLOBAL_PLACEMENT_ARGS = -initial_place_max_iter 5
 
 # The routability mode reruns the placer from snapshots until its estimate
 # settles, which doubled the placement time without clearing the estimate.
-# Congestion is judged from the map of each run instead.
+# A global route of the placement without it has no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(QMUX_FLOW)/post_global_place.tcl

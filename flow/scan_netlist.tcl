@@ -1,5 +1,6 @@
 # Scan netlist
 
+# read the libraries and the Yosys netlist
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {10 * $dbu}]
 
-# Synthesis gives one tie of each kind and the scan swap one more for every
-# scan input, so each serves loads all over the die. Give each 10 um tile of
+# Synthesis gives one tie of each kind and the scan swap one for all scan
+# inputs, so each serves loads all over the die. Give each 10 um tile of
 # loads its own tie, placed at the centre of the loads.
 set tie_nets {}
 foreach inst [$block getInsts] {

@@ -129,7 +129,7 @@ set grid_count [llength $sites]
 # the narrow channels between macros, which the grid misses, and leaves 5 um
 # for legalization.
 set reach [expr {20 * $dbu}]
-set bucket [expr {$reach}]
+set bucket $reach
 set buckets [dict create]
 foreach site $sites {
   lassign $site x y

@@ -28,9 +28,11 @@ def module_of(pin):
 def read_paths(path):
     with open(path) as report:
         text = report.read()
-    if not text.strip():
-        raise ValueError(f"{path} is empty")
-    data = json.loads(text)
+    if "{" not in text:
+        raise ValueError(f"{path} holds no report")
+
+    # skip the timer's warnings, which the report redirection also catches
+    data = json.loads(text[text.index("{"):])
     checks = data.get("checks", data if isinstance(data, list) else [])
     paths = []
     for check in checks:

@@ -63,6 +63,46 @@ utilization of the core by all cells and macros.
      - not routed
      - not routed
      - 14,861 um2, 52.9%
+   * - `r05 <r05_three_lanes.rst>`_
+     - 2026-12-20
+     - b093933 + RTL working tree
+     - detailed placement
+     - -38.6
+     - -1.3
+     - -18.6
+     - not routed
+     - not routed
+     - 11,594 um2, 52.8%
+   * - `r06 <r06_reset_tree.rst>`_
+     - 2026-12-20
+     - b093933 + RTL working tree
+     - detailed placement
+     - -129.5
+     - -0.1
+     - -18.6
+     - 0 (global route)
+     - not routed
+     - 11,627 um2, 52.9%
+   * - `r07 <r07_placement_without_timing.rst>`_
+     - 2026-12-20
+     - b093933 + RTL working tree
+     - detailed placement
+     - -130.4
+     - -0.2
+     - -18.6
+     - not routed
+     - not routed
+     - 52.8%
+   * - `r08 <r08_reset_copies.rst>`_
+     - 2026-12-20
+     - fa95366
+     - detailed placement
+     - +46.4
+     - 0
+     - -18.6
+     - 0 (global route)
+     - not routed
+     - 11,639 um2, 52.9%
 
 Checking the floorplan
 ----------------------

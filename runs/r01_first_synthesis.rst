@@ -37,7 +37,7 @@ Cell count
      - 18,599
      - 9,524
 
-The plan expected about 50,000 cells. LANES = 3 comes nearest to it.
+The specification expected about 50,000 cells, and LANES = 3 comes nearest to it.
 Both counts include the ten macros. About a fifth of the cells are flops,
 mostly in the packers' twelve-beat buffers and queues.
 

@@ -7,8 +7,8 @@ gates and the rest) along chains of ``wire`` and ``load_slew`` buffers, up
 to 18 deep, each 40 to 100 ps. The scan port budget (40%) leaves 566 ps
 from the pin to every SE pin.
 
-``flow/scan_enable_tree.tcl`` now runs ahead of the resizer
-(``PRE_RESIZE_TCL``). It removes the chain, groups the loads into 10 um
+A new script (now part of ``flow/fanout_trees.tcl``) runs ahead of the
+resizer (``PRE_RESIZE_TCL``). It removes the chain, groups the loads into 10 um
 tiles of at most 24 behind a ``BUFx4f``, groups those into 40 um tiles of at
 most 16 behind a ``BUFx12f``, and drives those from ``BUFx16f`` buffers, one
 for each tile of a quarter of the core height. The resizer then only adds

@@ -58,8 +58,8 @@ Timing at placement
    tns max -1296.9
    worst slack min -18.6
 
-The scan enable tree worked as in r04 (worst scan enable path +31.8 ps or
-better). All 103 failing endpoints now start at the core reset
+The scan enable tree worked as in r04: no scan enable path to a core
+register is among the 400 worst. All 103 failing endpoints now start at the core reset
 synchronizer. The resizer had built the reset as one more chain: seven
 buffers from the synchronizer to the inverter that makes the active-high
 reset, then four more, 13 levels in all::

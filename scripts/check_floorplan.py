@@ -323,10 +323,14 @@ def check_spares_and_scan(checks, block):
     checks.report("scan flops", not plain_flops,
                   f"{len(plain_flops)} of {len(flops)} flops without scan" +
                   (f", first {plain(plain_flops[0].getName())}" if plain_flops else ""))
+    # trace each net once, since the scan enable nets reach thousands of pins
+    sources = {}
     faults = []
     for inst in flops + spare_flops:
         net = inst.findITerm("SE").getNet() if inst.findITerm("SE") else None
-        if net is None or clock_source(net) != "port scan_en":
+        if net is not None and net.getName() not in sources:
+            sources[net.getName()] = clock_source(net)
+        if net is None or sources[net.getName()] != "port scan_en":
             faults.append(plain(inst.getName()))
     checks.report("scan enable", not faults,
                   f"{len(faults)} scan flops not on scan_en" + (f", first {faults[0]}" if faults else ""))

@@ -8,9 +8,9 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r05_layout.png" alt="Cell density of the placed block (run r05)" width="200">
+<img src="runs/r08_layout.png" alt="Cell density of the placed block (run r08)" width="200">
 
-The placed block (run r05): the eight banks in facing pairs, the list macros
+The placed block (run r08): the eight banks in facing pairs, the list macros
 east of them, lanes 0 and 1 in the north strip and lane 2 in the south.
 
 ## Status
@@ -19,17 +19,19 @@ The RTL, testbench, reference model, constraints and the flow through
 detailed placement are in place. The block is **not signed off**: no clock
 tree, routing, GDS or full `signoff run` exists yet, and the scan chains are
 not stitched. The figures below come from commit 141fdbd and the runs
-named beside them (runs/README.rst lists every run).
+named beside them (runs/README.rst lists every run). Placement figures are from run r08 on commit fa95366.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 |
-| Cells | about 50,000 | 67,547 (62,794 without buffers and ties) | r05 |
-| core_clk at SS | 943 ps, WNS within about 5% at placement | WNS -38.6 ps, ideal clocks, before repair | r05 |
-| Utilization with spares | 52% | 52.6% | r05 |
-| Outline | twice as tall as wide | 155.52 x 311.04 um | r05 |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.47%, 17.1 to 17.8 um | r05 |
+| Cells | about 50,000 | 68,035 (63,274 without buffers and ties) | r08 |
+| core_clk at SS | 943 ps, WNS within about 5% at placement | WNS +46.4 ps, TNS 0, ideal clocks | r08 |
+| Utilization with spares | 52% | 52.9% | r08 |
+| Outline | twice as tall as wide | 155.52 x 311.04 um | r08 |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.4%, largest 17.9 um | r08 |
+| Vt mix | SLVT at most 25% of cells | 3.5% (2,467 of 70,741) | `make check-targets` on r08 |
+| Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 2 survivors listed in tb/README.rst | CI |
 | Hold at FF, IR drop, DRC, LVS | clean, at most 2% per rail | not run | |
