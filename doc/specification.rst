@@ -351,7 +351,9 @@ The north row is also flipped (MX), so the address and control pins of both rows
 The macros block M1 to M4, so wires that cross the bank field run on M5 to M7 over the macros.
 
 Signals use M1 to M7.
-M8 and M9 carry the power mesh, with via stacks down to the M1 and M2 rails and a grid over each macro, and the block's supply pins are the M9 straps.
+M8 and M9 carry the power grid, and the block's supply pins are the M9 straps.
+Over the standard cells, M9 straps reach the M1 and M2 rails through via stacks.
+M8 straps run only over the macros, as part of each macro's grid, because M8 runs parallel to the rails and a strap there would cut the other net's rails off from their stacks.
 All cells are LVT except on critical paths, where SLVT is allowed up to 25% of cells.
 
 Macro clocking
