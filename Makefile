@@ -7,9 +7,9 @@ SIGNOFF_CONFIG := signoff/qmux.toml
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all test ci-checks lint model model-check model-check-bad docs-check floorplan-check-bad clean
+.PHONY: all test ci-checks lint model model-check model-check-bad docs-check floorplan-check-bad signoff clean
 
-all: place
+all: gds
 
 # CI entry point (the README's test command): .ci/run installs and calls this
 test: ci-checks
@@ -65,7 +65,19 @@ model:
 	model/murphi/run.sh
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
+include scripts/scan_shift.mk
+
+# Sign-off from a clean checkout: the flow to GDS, the command in every mode
+# and the project's own scripts. It takes hours, so CI leaves it out.
+ROUTE_RESULTS = build/flow/results/asap7/qmux/route
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --record
+	$(MAKE) scan-shift DB=$(ROUTE_RESULTS)/6_final.odb
+	$(MAKE) xcheck FLOW_VARIANT=route
+	$(MAKE) check-targets CHECK_TARGETS_DB=$(ROUTE_RESULTS)/6_final.odb CHECK_TARGETS_STAGE=route \
+	  CHECK_TARGETS_SDC=constraints/qmux_func.sdc
 
 # the floorplan check must fail on settings with the wrong top layer
 floorplan-check-bad:

@@ -103,6 +103,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - not routed
      - 11,639 um2, 52.9%
+   * - `r09 <r09_scan_tree_route.rst>`_
+     - 2026-12-20
+     - fa95366 + back-end working tree
+     - global route
+     - -31.0
+     - -0.22
+     - -86.0
+     - 0 (global route)
+     - not routed
+     - 13,937 um2, 57.8%
 
 Checking the floorplan
 ----------------------

@@ -7,9 +7,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/qmux/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/qmux/base/6_final.odb"
-gds = "build/flow/results/asap7/qmux/base/6_final.gds"
+synth = "build/flow/results/asap7/qmux/route/1_2_yosys.v"
+odb = "build/flow/results/asap7/qmux/route/6_final.odb"
+gds = "build/flow/results/asap7/qmux/route/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,115 @@
+# Macro clock branch and timing repair
+
+set block [ord::get_db_block]
+
+# Make a clock buffer at a place, driven from a net, and return its output net.
+proc clock_buffer {name master_name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Return the centre of a pin's shapes.
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# find where the clock tree first fans out
+# Follow the clock port through single buffers to the first net with more
+# than one load, and start the macro branch there, ahead of every buffer
+# level of the register tree.
+set root_net [[$block findBTerm core_clk] getNet]
+while {1} {
+  set loads [lmap iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  if {[llength $loads] != 1} {
+    break
+  }
+  set next_net [[[lindex $loads 0] getInst] findITerm Y]
+  if {$next_net eq "NULL" || [$next_net getNet] eq "NULL"} {
+    break
+  }
+  set next_net [$next_net getNet]
+  if {[llength [$next_net getITerms]] > 2} {
+    break
+  }
+  set root_net $next_net
+}
+utl::info FLW 823 "macro clock branch starts on [$root_net getName]"
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+
+# group the macro clock pins by bank row
+set rows [dict create north {} south {}]
+foreach name $::qmux_macro_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [pin_centre $pin] x y
+  dict lappend rows [expr {$y > $die_middle ? "north" : "south"}] [list $pin $x $y]
+}
+
+# give each row a buffer at the centre of its pins, and each macro its own
+# The macro clock pins load 25 fF each, so a buffer beside each pin keeps
+# the row wire light.
+set count 0
+dict for {row pins} $rows {
+  set x 0
+  set y 0
+  foreach entry $pins {
+    incr x [lindex $entry 1]
+    incr y [lindex $entry 2]
+  }
+  set row_net [clock_buffer macro_clock_$row BUFx12f_ASAP7_75t_L $root_net \
+    [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  foreach entry $pins {
+    lassign $entry pin x y
+    $pin connect [clock_buffer macro_clock_$count BUFx4f_ASAP7_75t_L $row_net $x $y]
+    incr count
+  }
+}
+utl::info FLW 821 "macro clock tree drives $count macro clock pins"
+
+# read the constraints again with propagated clocks
+set ::clock_tree_built 1
+source $::env(QMUX_FLOW_SDC)
+source $::env(QMUX_SCAN_SDC)
+
+# time scan_en setup at the shift period
+# scan_en changes only while both clocks run at 10 ns. At 40% of 943 ps it
+# cannot cross the die behind its tree (up to 150 ps short after the tree),
+# and the repair would spend its passes there. Hold keeps the clock relation.
+set shift_period 10000
+set_max_delay $shift_period -from [get_ports scan_en]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
+estimate_parasitics -placement
+
+# repair setup, then hold
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# legalize the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report hold on the macro inputs at both corners
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
+set report $::env(REPORTS_DIR)/qmux_4_cts_macro_hold.txt
+foreach corner {BC WC} {
+  report_checks -path_delay min -corner $corner -to $macros -group_path_count 20 -endpoint_path_count 1 \
+    -format end >> $report
+  report_checks -path_delay min -corner $corner -to $macros -format full_clock_expanded >> $report
+}
+set summary [open $report a]
+foreach {corner delay} {WC max BC min} {
+  set slack [sta::worst_slack_scene [sta::find_scene $corner] $delay]
+  puts $summary [format "%s %s worst slack %.1f ps" $corner $delay [sta::time_sta_ui $slack]]
+}
+close $summary
+utl::info FLW 822 "macro input hold in $report"
