@@ -16,9 +16,10 @@ east of them, lanes 0 and 1 in the north strip and lane 2 in the south.
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow through
-detailed placement are in place. The block is **not signed off**: no clock
-tree, routing, GDS or full `signoff run` exists yet, and the scan chains are
-not stitched. The figures below come from commit 141fdbd and the runs
+detailed placement are in place, and a first pass has stitched the scan
+chains, built the clock tree and routed globally (run r09). The block is
+**not signed off**: hold after the tree is not met, and no detailed route,
+GDS or full `signoff run` exists yet. The figures below come from commit 141fdbd and the runs
 named beside them (runs/README.rst lists every run). Placement figures are from run r08 on commit fa95366.
 
 | Target | Specification | Measured | Run |
@@ -34,15 +35,17 @@ named beside them (runs/README.rst lists every run). Placement figures are from 
 | Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 2 survivors listed in tb/README.rst | CI |
-| Hold at FF, IR drop, DRC, LVS | clean, at most 2% per rail | not run | |
-| Scan | eight chains balanced within one flop | flops swapped, chains not stitched | r03 |
+| IR drop, DRC, LVS | clean, at most 2% per rail | not run | |
+| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes on the clock-tree database | r09 |
+| Macro clock advance at FF (R7) | at least 60 ps, macro-input hold met | 117 ps ahead at SS; macro-input hold +64.2 ps at FF | r09 |
+| Timing after the clock tree | setup and hold met at SS and FF | global route: setup -31.0 ps at SS, hold -85.9 ps (SS) and -86.0 ps (FF), no overflow | r09 |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with eleven runs that all pass, coverage and mutants, the constraints of
 both modes, and placement within 5% of the period. What is open is listed
-in signoff/pending and in doc/design_review.rst (R3, R7 and R9 wait for the
-clock tree, routing and gate-level runs).
+in signoff/pending and in doc/design_review.rst (R3 and R9 wait for the
+final netlist and the routed database).
 
 ## Using the repository
 
