@@ -106,7 +106,7 @@ utilization of the core by all cells and macros.
    * - `r09 <r09_scan_tree_route.rst>`_
      - 2026-12-20
      - fa95366 + back-end working tree
-     - global route
+     - global route (detailed route stopped at 80% of its first pass)
      - -31.0
      - -0.22
      - -86.0

@@ -158,12 +158,32 @@ that now also drive a chain's SI pin across the die.
 .. image:: r09_layout.png
    :alt: Cell density after global routing
 
+Detailed route
+--------------
+
+Detailed routing started from the global route with 8 threads. Pin access
+alone took about 13 minutes, as it had in the global route step, and the
+first pass of the router then covered 10% of the die every 3 to 4 minutes::
+
+       Completing 60% with 10270 violations.
+       elapsed time = 00:26:35, memory = 27833.90 (MB).
+       Completing 80% with 14514 violations.
+       elapsed time = 00:41:10, memory = 30144.47 (MB).
+
+The run was stopped there, at 80% of the first pass, because the time set
+for it had run out. No routed database, fill or GDS was written, so the
+stage reached is the global route. At this rate the first pass alone takes
+about 50 minutes and needs about 30 GB.
+
 Open
 ----
 
-The run was not rerun from a clean checkout with ``make route``. Hold at
+The run was not rerun from a clean checkout with ``make route``, and
+``make gds`` has not reached its end. Hold at
 both corners is the next work: balance the gated branches of the tree
 against the free registers, repair hold again on the global route, and cut
 the macro advance at SS against the read registers' hold. The scan
 exceptions of ``constraints/qmux_scan.sdc`` are read by the flow only, not
-yet by the functional mode. IR drop, DRC and LVS were not run.
+yet by the functional mode. IR drop, DRC and LVS were not run. With one
+flop's clock pin moved to a floating net, the stitcher stops as it must
+(``FLW-0801 spare_0_flop_b is clocked from '', not core_clk or cfg_clk``).

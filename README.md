@@ -18,8 +18,9 @@ east of them, lanes 0 and 1 in the north strip and lane 2 in the south.
 The RTL, testbench, reference model, constraints and the flow through
 detailed placement are in place, and a first pass has stitched the scan
 chains, built the clock tree and routed globally (run r09). The block is
-**not signed off**: hold after the tree is not met, and no detailed route,
-GDS or full `signoff run` exists yet. The figures below come from commit 141fdbd and the runs
+**not signed off**: hold after the tree is not met, the first detailed
+route was stopped at 80% of its first pass, and no GDS or full `signoff run`
+exists yet. The figures below come from commit 141fdbd and the runs
 named beside them (runs/README.rst lists every run). Placement figures are from run r08 on commit fa95366.
 
 | Target | Specification | Measured | Run |
