@@ -39,6 +39,9 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route
+# The spare gates' supply pins, which global_connect skips, are connected
+# before the route (flow/supplies.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(QMUX_FLOW)/supplies.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final report
