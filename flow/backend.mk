@@ -5,9 +5,15 @@ BACKEND_VARIANT ?= route
 BACKEND_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(BACKEND_VARIANT)
 BACKEND_REPORTS = $(FLOW_WORK)/reports/asap7/qmux/$(BACKEND_VARIANT)
 
-BACKEND_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every step runs on 8 threads but the detailed route, which runs on 12: its
+# first two passes took 105 minutes at 12 threads in run r11. The thread
+# counts are fixed, so that a run repeats.
+BACKEND_CORES = 8
+BACKEND_ROUTE_CORES = 12
+BACKEND_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(BACKEND_VARIANT) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+  FLOW_VARIANT=$(BACKEND_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+BACKEND_ORFS = $(BACKEND_MAKE) NUM_CORES=$(BACKEND_CORES)
 
 # Time one database of the variant at both corners.
 backend_timing = env TIMING_DB=$(1) $(BACKEND_ORFS) run RUN_SCRIPT=$(BACKEND_DIR)/route_timing.tcl \
@@ -26,7 +32,7 @@ route-grt: backend-synth
 
 # Detailed route
 route: route-grt
-	$(BACKEND_ORFS) route
+	$(BACKEND_MAKE) NUM_CORES=$(BACKEND_ROUTE_CORES) route
 	$(call backend_timing,5_route.odb)
 
 # Fill, final report and GDS
