@@ -12,9 +12,12 @@ odb = "build/flow/results/asap7/qmux/route/6_final.odb"
 gds = "build/flow/results/asap7/qmux/route/6_final.gds"
 
 # Modes
+# The functional mode bounds the scan crossings between the clocks
+# (constraints/qmux_scan.sdc), as the flow does: without it, the timer pairs
+# core_clk and cfg_clk edges on the chain 0 crossings, which only shift.
 [[mode]]
 name = "func"
-sdc = ["constraints/qmux_func.sdc"]
+sdc = ["constraints/qmux_func.sdc", "constraints/qmux_scan.sdc"]
 
 [[mode]]
 name = "shift"
