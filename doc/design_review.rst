@@ -60,7 +60,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The advance is set at FF: at least 60 ps there, about 115 ps at SS. The pair channels keep room for one hold buffer per macro input until FF hold is shown.
      - First clock tree run (FF hold on macro inputs). Sign-off timing at FF.
-     - covered at the clock tree (runs r09 to r11): in r11 the macros are clocked at least 112.5 ps ahead of their issue registers at FF on the placement estimate, and hold on every macro input passes at FF with +65.0 ps after the tree and +72.1 ps at global route; sign-off at FF after routing not run yet. The advance costs hold on the read data at SS (S4)
+     - covered (run r11): the macros are clocked at least 113.5 ps ahead of their issue registers at FF with the extracted parasitics of the routed layout (``make check-targets``), and hold on every macro input passes at FF: +65.0 ps after the tree, +72.1 ps at global route, +73.2 ps extracted, and no macro input is among the sign-off run's hold misses at FF. The advance costs hold on the read data at SS (S4)
    * - R8
      - The bank field (two rows of 84 um macros and a channel, about 190 um) was drawn in the middle third of a 284 um die (95 um), and the address pins of the north row faced away from the arbiter cluster.
      - medium
@@ -96,13 +96,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The flow repairs hold again with the global routes' parasitics, so the read data gets delay cells at SS. The advance at FF stays as R7 sets it.
      - Global route and sign-off timing at SS after routing (run r11).
-     - open: with the repair after global routing (1,159 ``BUFx2``), hold at SS is +6.6 ps on the global routes' parasitics (run r11); no routed database, so sign-off at SS has not run
+     - covered (run r11): with the repair after global routing (1,159 ``BUFx2``), no read data bit misses hold at SS in the sign-off run on the extracted layout (the worst hold at SS is a scan crossing since constrained, below zero only because the functional mode did not read the scan constraints). The delay cells crowd the pair channels, where the detailed route struggles
    * - S5
      - The encoder's ready input, which arrives at 65% of the period, went to the enable of the packer's output clock gate. The gate is clocked at the top of its own branch of the tree, about 170 ps ahead of the registers behind it, so the enable missed setup by 25 to 30 ps at SS after the tree (runs r09, r10).
      - medium
      - The output gate opens whenever the buffer holds a beat, and a load enable on the output register takes the ready (``rtl/qmux_packer.sv``).
      - Bench (all eleven runs) and the lane unit bench on the changed RTL. Setup at SS after the tree (run r11).
-     - open: the bench and the lane unit bench pass; the enable no longer binds, and the output registers' load enables met setup at SS after the repair with the global routes' parasitics (+0.1 ps, run r11); sign-off after routing has not run
+     - open: the bench and the lane unit bench pass and the clock-gate enable no longer binds. The output registers' load enables met setup at SS at global route (+0.1 ps, run r11), but the sign-off run on the extracted layout finds 239 of them short by up to 18.6 ps at SS (one path carries a 102 ps hold delay cell on the ready input)
 
 Two points were noted without a fault.
 With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.

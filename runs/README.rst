@@ -1,10 +1,15 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Timing is
-read at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, before timing
-repair, and every path through a macro rests on its typical-only model, so
-those figures are estimates. Overflow is the global router's total overflow
+Each run that decided something has a record beside this file. Up to r08,
+timing is read at the slow corner (SS, 0.63 V, 100 C) with ideal clocks,
+before timing repair. r09 and r10 give the global route's figures after the
+tree and the repair, with propagated clocks and the flow's parasitic
+estimate. r11 gives the figures of the sign-off run on its extracted layout
+(setup at SS, hold at FF, in the functional mode, without the two scan
+crossings of chain 0 that this run still timed as functional paths; the
+record says why). Every path through a macro rests on its typical-only
+model, so those figures are estimates. Overflow is the global router's total overflow
 where a run was routed globally, and otherwise the placer's estimate (the
 share of tiles over capacity).
 Area is the standard-cell area with the spares (taps left out), and the
@@ -126,13 +131,21 @@ utilization of the core by all cells and macros.
    * - `r11 <r11_first_pass.rst>`_
      - 2026-12-20
      - 63e64e9 (RTL), ebaf01d (flow)
-     - global route (detailed route: 2,759 violations after two passes, not finished)
-     - +0.1
-     - 0
-     - +6.6
+     - GDS and sign-off run (detailed route stopped after two passes)
+     - -18.6 (sign-off, extracted)
+     - -0.94 (sign-off, extracted)
+     - -4.0 (sign-off, FF)
      - 0 (global route)
-     - 2,759 (router, after two passes)
+     - 2,223 router violations (sign-off's count)
      - 12,945 um2, 55.7%
+
+Sign-off record
+---------------
+
+``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
+(the ``make signoff`` target) and holds the main figures of the last whole
+sign-off run, which the sign-off ``record`` check compares later runs with.
+It comes from run r11.
 
 Checking the floorplan
 ----------------------

@@ -7,7 +7,7 @@ the flow of commit ebaf01d. It was built as the variant ``r11`` with the
 settings of the variant ``route`` (``make gds BACKEND_VARIANT=r11``), so
 that r10 could keep its folder, and its folders were then renamed to
 ``route``, where ``signoff/qmux.toml`` reads them. Every step ran with 8
-threads.
+threads but the detailed route (12; see below).
 
 Changes against r10
 -------------------
@@ -117,10 +117,9 @@ second 45 minutes, after which 2,759 violations remained
 By layer: M2 1,373, M3 772, M4 199, M1 173, M6 78, M5 35, M7 2 and 127 on
 vias. By place: 946 in the lane strips north and south of the bank rows,
 664 in the west pair channels, 392 in the east pair channels and 757
-elsewhere between the bank rows. The routed database was written, but the
-fill, the GDS and the sign-off run did not fit in the time set for the run, so the stage
-reached is still the global route. The committed settings go on past the
-second pass; how many more passes the route needs is not known.
+elsewhere between the bank rows. The routed database was written with these violations. The committed
+settings go on past the second pass; how many more passes the route needs is
+not known.
 
 Where the router struggles
 --------------------------
@@ -139,3 +138,118 @@ of the core) held 1,056 of the 2,759 violations. The first thing to try is to
 keep the dense squares under about 60% (a partial placement blockage over
 the channels, and the read data's hold delay away from the macro pins), and
 to judge it at global route before another detailed route.
+
+Fill, GDS and the flow's final timing
+-------------------------------------
+
+The flow's finishing steps (``finish``, 8 threads) took the routed
+database with its 2,759 violations through metal fill, the final report and
+the GDS merge in 11 minutes. With the extracted parasitics
+(``flow/route_timing.tcl``, ``qmux_6_final_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, extracted)
+     - SS
+     - FF
+   * - Worst setup slack (ps)
+     - -1.0 (1 endpoint)
+     - +100.5
+   * - Worst hold slack (ps)
+     - +2.0
+     - -4.0 (10 endpoints)
+
+Hold on the macro inputs at FF, extracted: +73.2 ps at worst (the write data
+of bank 2; ``qmux_6_final_macro_hold.txt``), against +65.0 ps after the tree
+and +72.1 ps at global route.
+
+.. image:: r11_final_layout.png
+   :alt: Cell density of the final layout
+
+.. image:: r11_final_routing.png
+   :alt: Routing of the final layout, with the router's violation markers
+
+Sign-off run
+------------
+
+``signoff run signoff/qmux.toml --record`` ran on this layout in both modes
+(func and shift) at SS, TT and FF, in 38 minutes; ``runs/signoff.csv`` holds
+its figures. Verdict: SIGNOFF FAIL. 14 checks failed only because the
+pending list still named them while they passed: gatesim, equiv, rtl,
+structure and crossings on the final netlist, placement, macros, antenna,
+power, corners, parasitics, sdc, constrained and exceptions (record failed
+the same way). lock, design, bench, coverage (lines and branches 100%),
+mutants (93%, control 100%), size and goals passed. The checks that found
+something, each now a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it found
+     - Cause, and what changes for the next run
+   * - grid, ir
+     - 4,698 supply pins of 2,349 spare gates on no net; the drop could
+       not be computed
+     - ``global_connect`` skips cells marked dont_touch (ODB-0383), as the
+       spare gates are. ``flow/supplies.tcl`` connects them before the
+       detailed route.
+   * - routing
+     - 2,223 router violations (825 end-of-line keep-out on M2, 316 shorts
+       on M2 and M3 and more); no open net
+     - the detailed route stopped after two passes
+   * - drc (103 of 512 windows)
+     - 3,048 V6 spacing breaks at the core grid's via stacks; 63 M6 width
+       and 9 V7 enclosure breaks at the macro grid's stacks; 82 markers of
+       the route
+     - the stacks' cuts stood 34 nm apart (45 nm needed), and the macro
+       stacks' M6 pads were 1.5 um tall (640 nm allowed): ``flow/pdn.tcl``
+       now spaces the core stack's cuts at 114 nm and gives the macro
+       stacks six rows of cuts
+   * - lvs
+     - 113 shorts: the route's, and one from VDD to VSS at a V8 cut in the
+       GDS that the database does not hold (4.092, 155.520 um)
+     - the route's shorts; the V8 cut is not analysed yet
+   * - slack
+     - setup -18.6 ps at SS on 239 endpoints, all from an encoder ready
+       input to a packer output register; hold -4.0 ps at FF on 6
+       endpoints (DMA staging data, two scan inputs); the scan crossings of
+       chain 0 at -415 ps setup and -278 ps hold
+     - the ready paths are design review S5, and one of them carries a
+       102 ps hold delay cell; the scan crossings were timed as functional
+       paths because the functional mode did not read
+       ``constraints/qmux_scan.sdc``, which the flow reads: it does now
+   * - clocks
+     - clock slew at TT up to 91 ps (limit 60) on 7 bank read-data
+       registers
+     - not analysed yet
+   * - electrical
+     - 46 pins over the 320 ps slew limit at SS, up to 470 ps
+     - the DMA input data (one inverter drives four staging pairs up to
+       135 um apart) and bank read data behind hold buffers
+
+Power at the signed-off period on the bench's workload: 113.6 mW, of which
+84.1 mW is the macros' (from their Liberty alone, an estimate).
+
+Own scripts on the final database
+---------------------------------
+
+The scripts that ``make signoff`` runs after the sign-off command, run here
+on ``6_final.odb`` by the same make targets:
+
+- ``make scan-shift``: all eight chains shift through (2,390 to 2,391 flops,
+  4,802 or 4,803 bits compared each).
+- ``make xcheck`` (four-state reset check on the final netlist): passes.
+- ``make check-targets`` (route stage, extracted parasitics): 19 of 20
+  targets pass. Utilization with spares is 55.7% of the core against 50 to
+  54% and fails. Spare share 3.09% (261 groups), largest flop-to-spare
+  distance 17.9 um, 522 spare flops on the ungated clock, Vt mix 4.3% SLVT,
+  chains 2,390 to 2,391 flops, no scan flop off a chain, pins on their
+  sides and at or below M7, supply straps on M8 and M9. At FF with the
+  extracted parasitics the core_clk insertion delay is 211.2 to 276.5 ps
+  (65.3 ps skew) over 3,457 registers and the cfg_clk one 41.3 to 45.8 ps
+  over 82; the script follows a clock pin up through buffers only, so the
+  registers behind clock gates are not in these figures (a weakness of the
+  check, not fixed yet), and the macros are clocked at least 113.5 ps ahead of
+  their issue registers (60 ps wanted).

@@ -17,41 +17,46 @@ east of them, lanes 0 and 1 in the north strip and lane 2 in the south.
 
 The RTL, testbench, reference model, constraints and the flow from RTL to
 GDS are in place. **The RTL is frozen at commit 63e64e9** (see below). The
-block is **not signed off**, and no routed database, GDS or whole
-`signoff run` exists yet. The first full pass (run r11) meets setup and
-hold at SS and FF at global route on the flow's estimate of parasitics, but
-its detailed route left 28,096 violations after a first pass of about an
-hour and 2,759 after the second (mostly end-of-line and spacing rules on M2
-and M3), and was not taken to its end, fill and GDS in the time set for the run. The figures below
-come from commit 63e64e9 (RTL) and ebaf01d (flow) and the runs named beside
-them (runs/README.rst lists every run).
+block is **not signed off**. The first full pass (run r11) reached a GDS
+with its detailed route stopped after two passes (2,223 router violations
+in sign-off's count), and `signoff run signoff/qmux.toml --record` ran on
+it in both modes: SIGNOFF FAIL, with every miss in signoff/pending. The
+figures below come from commit 63e64e9 (RTL) and ebaf01d (flow), run r11
+unless another run is named (runs/README.rst lists every run); the changes
+made after r11 for what its sign-off run found (spare gates' supply pins,
+the grid's via stacks, the functional mode's scan constraints) have not
+been through a whole run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 |
 | Cells | about 50,000 | 68,409 after synthesis (63,577 without buffers); 79,431 after the tree and repair | r11 |
-| core_clk at SS | 943 ps | setup +0.1 ps, hold +6.6 ps (SS) and +7.4 ps (FF), global route parasitics | r11 |
+| core_clk at SS | 943 ps | sign-off, extracted: setup -18.6 ps on 239 encoder-ready paths; hold -4.0 ps at FF on 6 endpoints | r11 |
 | Utilization with spares | 50 to 54% | 55.7% after the tree and repair (52.9% placed) | r11, r08 |
 | Outline | twice as tall as wide | 155.52 x 311.04 um | r08 |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.09% after repair, largest 17.9 um | r11 |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.09%, largest 17.9 um | r11 |
 | Vt mix | SLVT at most 25% of cells | 4.3% (3,412 of 79,431) | `make check-targets` on r11 |
 | Hold cells | about 3,000 | 4,584 (3,425 `HB4xp67`, 1,159 `BUFx2`) | r11 |
 | Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 |
-| Coverage | 90% of lines and branches | 100% and 100%, in CI | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 2 survivors listed in tb/README.rst | CI |
-| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch, reordered along the clock leaves; shift simulation passes on the global route | r11 |
-| Macro clock advance at FF (R7) | at least 60 ps, macro-input hold met | 112.5 ps (placement estimate); macro-input hold +65.0 ps at FF | r11 |
-| Detailed route | clean | 28,096 violations after the first pass, 2,759 after the second (1 h 46 min at 12 threads); not finished | r11 |
-| IR drop, DRC, LVS | clean, at most 2% per rail | not run: no routed database | |
+| Coverage | 90% of lines and branches | 100% and 100%, in CI and in the sign-off run | r11 |
+| Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | r11, CI |
+| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes on the final database | r11 |
+| Macro clock advance at FF (R7) | at least 60 ps, macro-input hold met | 113.5 ps extracted; macro-input hold +73.2 ps at FF | r11 |
+| Detailed route | clean | 2,223 router violations after two passes (1 h 46 min at 12 threads); no open net | r11 |
+| DRC | clean | 3,048 V6 spacing breaks in the grid's via stacks, 72 in the macro grid's stacks, 82 of the route (103 of 512 windows) | r11 |
+| LVS | clean | 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 |
+| IR drop | at most 2% per rail | not computed: 2,349 spare gates' supply pins on no net | r11 |
+| Power | | 113.6 mW at the signed-off period (84.1 mW macros, from Liberty) | r11 |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with eleven runs that all pass, coverage and mutants in CI, the constraints
-of both modes, placement within 5% of the period, and the netlist checks of
-`signoff` (size, structure, equiv, rtl, gatesim) on a global-route netlist
-(run r10). What is open is listed in signoff/pending and in
-doc/design_review.rst.
+of both modes, placement within 5% of the period, and, in the sign-off run
+on run r11's layout, the netlist checks (size, structure, equiv, rtl,
+gatesim, crossings), placement, macros, antenna, power, corners,
+parasitics, sdc, constrained and exceptions. What is open is listed in
+signoff/pending and in doc/design_review.rst.
 
 ## RTL freeze
 
