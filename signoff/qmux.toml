@@ -6,10 +6,15 @@ design = "design.json"
 # About 55,000 cells flat with ten macros
 patience = 4
 
+# The back end's variant: route, unless a run names another with
+# -D variant=NAME
+[vars]
+variant = "route"
+
 [files]
-synth = "build/flow/results/asap7/qmux/route/1_2_yosys.v"
-odb = "build/flow/results/asap7/qmux/route/6_final.odb"
-gds = "build/flow/results/asap7/qmux/route/6_final.gds"
+synth = "build/flow/results/asap7/qmux/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/qmux/$variant/6_final.odb"
+gds = "build/flow/results/asap7/qmux/$variant/6_final.gds"
 
 # Modes
 # The functional mode bounds the scan crossings between the clocks
