@@ -247,9 +247,10 @@ on ``6_final.odb`` by the same make targets:
   distance 17.9 um, 522 spare flops on the ungated clock, Vt mix 4.3% SLVT,
   chains 2,390 to 2,391 flops, no scan flop off a chain, pins on their
   sides and at or below M7, supply straps on M8 and M9. At FF with the
-  extracted parasitics the core_clk insertion delay is 211.2 to 276.5 ps
-  (65.3 ps skew) over 3,457 registers and the cfg_clk one 41.3 to 45.8 ps
-  over 82; the script follows a clock pin up through buffers only, so the
-  registers behind clock gates are not in these figures (a weakness of the
-  check, not fixed yet), and the macros are clocked at least 113.5 ps ahead of
+  extracted parasitics the core_clk insertion delay is 211.2 to 328.4 ps
+  over all 19,045 registers (117.2 ps skew; 15,588 of them behind clock
+  gates) and the cfg_clk one 41.3 to 45.8 ps over 82. (The script's first
+  run here followed a clock pin up through buffers only and so measured the
+  3,457 ungated registers alone, 211.2 to 276.5 ps; it now follows the clock
+  gates too, and these are the figures of its second run.) and the macros are clocked at least 113.5 ps ahead of
   their issue registers (60 ps wanted).

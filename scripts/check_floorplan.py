@@ -71,8 +71,9 @@ def is_flop(inst):
         and not name.startswith(("ICG", "DLL", "DHL"))
 
 
-def clock_source(net):
-    """Follow a clock net up through buffers and inverters to its source."""
+def clock_source(net, through_gates=False):
+    """Follow a clock net up through buffers and inverters to its source,
+    and through clock gates too when through_gates is set."""
     for _ in range(64):
         for bterm in net.getBTerms():
             return "port " + bterm.getName()
@@ -81,6 +82,11 @@ def clock_source(net):
             return "no single driver"
         inst = drivers[0].getInst()
         master = inst.getMaster().getName()
+        if through_gates and master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+            if net is None:
+                return "open input"
+            continue
         if not re.match(r"(BUF|INV|CLKBUF|HB)", master):
             return f"{master} {plain(inst.getName())}"
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]

@@ -225,19 +225,26 @@ def check_clocks(checks, block, args, required):
             raise RuntimeError(f"no clock arrival at {floorplan.plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()}")
         return 1e12 * value
 
-    # insertion delay and skew over every register of each clock
+    # insertion delay and skew over every register of each clock, those
+    # behind clock gates included
     for name in CLOCKS:
         pins = []
+        gated = 0
         for inst in block.getInsts():
-            if floorplan.is_flop(inst) and floorplan.clock_source(inst.findITerm("CLK").getNet()) == f"port {name}":
+            if not floorplan.is_flop(inst):
+                continue
+            net = inst.findITerm("CLK").getNet()
+            if floorplan.clock_source(net, through_gates=True) == f"port {name}":
                 pins.append(inst.findITerm("CLK"))
+                if floorplan.clock_source(net) != f"port {name}":
+                    gated += 1
         if not pins:
             checks.not_judged(f"{name} insertion delay and skew", "no register traced to the port", True)
             continue
         late = [arrival(pin, False) for pin in pins]
         early = [arrival(pin, True) for pin in pins]
-        print(f"{name}: {len(pins)} registers, insertion {min(early):.1f} to {max(late):.1f} ps at {corner} "
-              f"with the {parasitics}", flush=True)
+        print(f"{name}: {len(pins)} registers ({gated} behind clock gates), insertion {min(early):.1f} to "
+              f"{max(late):.1f} ps at {corner} with the {parasitics}", flush=True)
         print(f"FIGURE {name}_insertion_ps {max(late):.1f}", flush=True)
         print(f"FIGURE {name}_skew_ps {max(late) - min(early):.1f}", flush=True)
 
