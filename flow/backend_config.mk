@@ -42,7 +42,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # The spare gates' supply pins, which global_connect skips, are connected
 # before the route (flow/supplies.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(QMUX_FLOW)/supplies.tcl
-export DETAILED_ROUTE_END_ITERATION = 30
+# At most 10 passes. In run r13 the first five passes took 2 hours 56
+# minutes (28,961, 3,445, 2,481, 89 and 13 violations) and the 13 then stayed
+# over later passes of several minutes each; the router writes its database
+# only at its end, and 30 passes would have spent up to two hours more on
+# them. What is left is for an ECO step on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(QMUX_FLOW)/final_layers.tcl
