@@ -138,6 +138,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 2,223 router violations (sign-off's count)
      - 12,945 um2, 55.7%
+   * - `r13 <r13_grid_stacks.rst>`_
+     - 2026-12-21
+     - 298d8ae
+     - detailed route: 13 violations after five passes, not finished (no routed database)
+     - +0.9 (global route)
+     - 0 (global route)
+     - -9.0 (global route, FF)
+     - 0 (global route)
+     - 13 (router, after five passes)
+     - 12,924 um2, 55.65%
 
 Sign-off record
 ---------------

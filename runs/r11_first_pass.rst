@@ -117,9 +117,9 @@ second 45 minutes, after which 2,759 violations remained
 By layer: M2 1,373, M3 772, M4 199, M1 173, M6 78, M5 35, M7 2 and 127 on
 vias. By place: 946 in the lane strips north and south of the bank rows,
 664 in the west pair channels, 392 in the east pair channels and 757
-elsewhere between the bank rows. The routed database was written with these violations. The committed
-settings go on past the second pass; how many more passes the route needs is
-not known.
+elsewhere between the bank rows. The routed database was written with these violations. Run r13, on the
+same placement with the grid's stacks spaced, later ran the passes that
+r11 left out: its third and fourth passes took 2,481 violations to 13.
 
 Where the router struggles
 --------------------------

@@ -8,10 +8,11 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r08_layout.png" alt="Cell density of the placed block (run r08)" width="200">
+<img src="runs/r08_layout.png" alt="Cell density of the placed block (run r08)" width="200"> <img src="runs/r11_final_layout.png" alt="Cell density of the routed block (run r11)" width="200">
 
-The placed block (run r08): the eight banks in facing pairs, the list macros
-east of them, lanes 0 and 1 in the north strip and lane 2 in the south.
+The placed block (run r08, left): the eight banks in facing pairs, the list
+macros east of them, lanes 0 and 1 in the north strip and lane 2 in the
+south; the routed block of run r11 (right), after the tree and repair.
 
 ## Status
 
@@ -25,7 +26,13 @@ figures below come from commit 63e64e9 (RTL) and ebaf01d (flow), run r11
 unless another run is named (runs/README.rst lists every run); the changes
 made after r11 for what its sign-off run found (spare gates' supply pins,
 the grid's via stacks, the functional mode's scan constraints) have not
-been through a whole run yet.
+been through a whole run yet. Run r13 took them through global route (no
+overflow, setup +0.9 ps at SS on the flow's estimate) and into the
+detailed route, whose passes left 28,961, 3,445, 2,481, 89 and 13
+violations in 2 hours 56 minutes at 12 threads; the router was still
+repeating passes on the last 13 when it was stopped, so r13 has no
+routed database (runs/r13_grid_stacks.rst). The route's limit is now 10
+passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +50,7 @@ been through a whole run yet.
 | Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | r11, CI |
 | Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes on the final database | r11 |
 | Macro clock advance at FF (R7) | at least 60 ps, macro-input hold met | 113.5 ps extracted; macro-input hold +73.2 ps at FF | r11 |
-| Detailed route | clean | 2,223 router violations after two passes (1 h 46 min at 12 threads); no open net | r11 |
+| Detailed route | clean | r11: 2,223 router violations after two passes, no open net; r13: 13 after five passes (2 h 56 min at 12 threads), not written | r11, r13 |
 | DRC | clean | 3,048 V6 spacing breaks in the grid's via stacks, 72 in the macro grid's stacks, 82 of the route (103 of 512 windows) | r11 |
 | LVS | clean | 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 |
 | IR drop | at most 2% per rail | not computed: 2,349 spare gates' supply pins on no net | r11 |
