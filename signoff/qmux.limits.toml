@@ -85,3 +85,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_bytes_per_cycle"
 min = 8.0
+
+# Outline, fixed at RTL freeze: 155.52 x 311.04 um, twice as tall as wide,
+# sized for 52% utilization with the spare cells counted.
+[[goal]]
+figure = "die_area_um2"
+min = 48372.0
+max = 48374.0
