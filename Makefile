@@ -26,7 +26,7 @@ ci-checks:
 	@echo "ci: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) floorplan-check floorplan-check-bad
+	$(MAKE) floorplan-check floorplan-check-bad floorplan-check-bad-pins
 	$(MAKE) check-targets check-targets-bad CHECK_TARGETS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	@echo "ci: four-state reset check of the synthesized netlist"
 	$(MAKE) xcheck xcheck-bad
@@ -68,6 +68,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk
+-include eco/b1.mk flow/eco.mk flow/eco_b1.mk flow/views.mk
 
 # Sign-off from a clean checkout: the flow to GDS, the command in every mode
 # and the project's own scripts. It takes hours, so CI leaves it out.
@@ -87,6 +88,15 @@ floorplan-check-bad:
 	if openroad -python -exit scripts/check_floorplan.py --db $(FLOW_RESULTS)/3_3_place_gp.odb \
 	    --config build/ci/bad_config.mk; then echo "floorplan-check-bad: bad settings passed"; exit 1; fi
 	@echo "floorplan-check-bad: the bad settings failed, as it must"
+
+# the floorplan check must fail with lane 2's encoder pins beside the bank field
+floorplan-check-bad-pins:
+	mkdir -p build/ci
+	openroad -python -exit scripts/move_pins.py --db $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  --pattern 'enc2_*' --dy 60 --out build/ci/bad_pins.odb
+	if openroad -python -exit scripts/check_floorplan.py --db build/ci/bad_pins.odb \
+	    --config flow/config.mk; then echo "floorplan-check-bad-pins: moved pins passed"; exit 1; fi
+	@echo "floorplan-check-bad-pins: the moved pins failed, as they must"
 
 clean:
 	rm -rf build/*

@@ -74,9 +74,15 @@ qmux_port_budget $core_outside $core_period [dict get $port_share dma] \
     [qmux_find get_ports dma_ready]
 
 # Budget the encoder links
+# A mode may budget the ready later than its share by ready_margin (ps).
+if {![info exists ready_margin]} {
+    set ready_margin 0
+}
 qmux_port_budget $core_outside $core_period [dict get $port_share encoder] \
-    [qmux_find get_ports enc*_ready] \
-    [qmux_find get_ports {enc*_valid enc*_data* enc*_sop enc*_eop enc*_bytes* enc*_tag*}]
+    {} [qmux_find get_ports {enc*_valid enc*_data* enc*_sop enc*_eop enc*_bytes* enc*_tag*}]
+set_input_delay {*}$core_outside -max [expr {[dict get $port_share encoder] * $core_period + $ready_margin}] \
+    [qmux_find get_ports enc*_ready]
+set_input_delay {*}$core_outside -min 0 [qmux_find get_ports enc*_ready]
 
 # Budget the register port
 qmux_port_budget $cfg_outside $cfg_period [dict get $port_share register] \

@@ -4,7 +4,7 @@ Quetzal-MUX design review
 
 The plan was reviewed before design work, with only the requirements and the plan as input.
 Each case below was worked through step by step until it failed, and the plan was then fixed as the table says.
-Cases R1 to R9 come from that review, and cases S1 to S5 were found later.
+Cases R1 to R9 come from that review, cases S1 to S5 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
 
 Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the floorplan check script, the first clock tree run or a sign-off run.
 A case is covered when its tests pass, open while a test is missing or has not run, and wrong when the failing case does not occur with the tools as installed.
@@ -60,13 +60,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The advance is set at FF: at least 60 ps there, about 115 ps at SS. The pair channels keep room for one hold buffer per macro input until FF hold is shown.
      - First clock tree run (FF hold on macro inputs). Sign-off timing at FF.
-     - covered (run r11): the macros are clocked at least 113.5 ps ahead of their issue registers at FF with the extracted parasitics of the routed layout (``make check-targets``), and hold on every macro input passes at FF: +65.0 ps after the tree, +72.1 ps at global route, +73.2 ps extracted, and no macro input is among the sign-off run's hold misses at FF. The advance costs hold on the read data at SS (S4)
+     - open: the macro branch changes from run r14 on (L2), which must show the advance and the FF hold again. In run r11 the macros were clocked at least 113.5 ps ahead of their issue registers at FF with the extracted parasitics of the routed layout (``make check-targets``), and hold on every macro input passes at FF: +65.0 ps after the tree, +72.1 ps at global route, +73.2 ps extracted, and no macro input is among the sign-off run's hold misses at FF. The advance costs hold on the read data at SS (S4)
    * - R8
      - The bank field (two rows of 84 um macros and a channel, about 190 um) was drawn in the middle third of a 284 um die (95 um), and the address pins of the north row faced away from the arbiter cluster.
      - medium
      - The bank field takes about 190 um of height. The north row is flipped (MX) so that the control pins of both rows face the central channel. Lane strips of about 45 um lie north and south.
      - Floorplan check script on the r05 placement (macro orientations, channel widths, pin sides). Placement runs with their congestion maps.
-     - covered
+     - covered. The lane strips are no longer even: the south strip is 38.07 um and the north strip 76.38 um from run r14 on (L1)
    * - R9
      - With ``scan_en`` held at 1 in the flow, OpenSTA passes no clock edge through the clock gates, so most flops got no shift hold repair, and the shift mode at FF would show about 3,000 hold misses.
      - medium
@@ -103,6 +103,42 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - The output gate opens whenever the buffer holds a beat, and a load enable on the output register takes the ready (``rtl/qmux_packer.sv``).
      - Bench (all eleven runs) and the lane unit bench on the changed RTL. Setup at SS after the tree (run r11).
      - open: the bench and the lane unit bench pass and the clock-gate enable no longer binds. The output registers' load enables met setup at SS at global route (+0.1 ps, run r11), but the sign-off run on the extracted layout finds 239 of them short by up to 18.6 ps at SS (one path carries a 102 ps hold delay cell on the ready input)
+   * - L1
+     - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
+     - high
+     - The strips share the height left by the bank field by the lanes they hold: 38.07 um south (lane 2) and 76.38 um north (lanes 0 and 1), so the bank field moves 19.17 um south. Each lane's encoder pins lie beside its own strip, and the west control pins face the central channel (``flow/strips.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``). The floorplan check holds lanes 0 and 1 above the bank field and lane 2 below it.
+     - Run r14 at global route against r13: squares over 70% cell area (``flow/density_squares.tcl``), the register map (``flow/module_map.tcl``), the layout picture, and the first detailed route pass. Floorplan check with lane 2's pins moved (``make floorplan-check-bad-pins``).
+     - open
+   * - L2
+     - The macros were clocked 113.5 ps ahead of their issue registers at FF (run r11), where R7 needs 60 ps, and the bank read registers behind their read gates up to 270 ps after the macros at SS (run r13, after the tree), so every read data bit needed delay cells at SS (1,159 in r11). After the tree, hold missed on 3,725 endpoints (r13), because the gated branches were balanced coarsely against the free ones, and the hold repair then fixed the tree's skew with 4,316 delay cells against about 3,000 planned, which took utilization with spares to 55.7% against 52%.
+     - high
+     - The macro branch is built from the register tree's buffer, with a trunk in the central channel that the flow lengthens while the least advance at FF stays at 75 ps or more on its estimate (``flow/post_cts.tcl``). The tree builder balances the gated branches by level (``-balance_levels``).
+     - Run r14 after the tree and at global route: hold cells by type, utilization with spares, macro clock advance at SS and FF, the read registers' lag, macro input hold at FF. Sign-off timing at FF and SS.
+     - open
+   * - L3
+     - The encoder ready (S5) reaches about 160 output register enables a lane, and 239 of them missed setup by up to 18.6 ps at SS in sign-off (run r11), one through a 102 ps delay cell on ``enc2_ready``. The port budgets count from the register nearest the mean clock arrival, and the output registers' clock edges were 63 to 83 ps after that register's early edge at FF (run r13, after the tree, on-chip variation included), so the short path from ``enc2_ready`` to lane 2's valid register got the delay cell. Lanes 1 and 2 also had their output stages away from the middle of their pins.
+     - medium
+     - The output stages sit beside their own strips with the pins (L1). The flow budgets the ready 25 ps later than the specification, so that its repair works toward about 20 ps of setup slack on these paths and will not take a large delay cell on them for hold. The RTL is unchanged.
+     - Run r14 at global route: setup and hold on the ready paths of each lane (at least 20 ps of setup slack wanted). Sign-off timing at SS and FF.
+     - open
+   * - L4
+     - 46 pins missed the 320 ps slew limit at SS in sign-off (run r11), on the DMA input data, where one inverter drove each bit to the staging registers of all four bank pairs. The clock slew at TT reached 91 ps (limit 60) on 7 bank read registers, whose registers the packers had pulled 35 um and more away from their bank (run r13 register map).
+     - medium
+     - Each DMA data bit gets one buffer for its loads in the north bank row and one for the south row, at the centre of its loads, before the resizer (``flow/fanout_trees.tcl``). With the packers moved out of the bank field (L1), the bank read registers stay beside their bank, so the read gate's branch stays short.
+     - Run r14 electrical report at global route. Sign-off slew and clock slew checks.
+     - open
+   * - L5
+     - Static IR drop was never computed: the spare gates of run r11 had no supply connection, and the M9 pitch and via stacks were not derived from the current.
+     - medium
+     - The supply of every cell is connected before the detailed route (``flow/supplies.tcl``). The grid is derived from the current in the specification's Power grid section.
+     - Sign-off grid and ir checks.
+     - open
+   * - FP1
+     - The change for L1 to L4 (strips, pins, DMA repeaters, macro clock branch, tree balancing, the flow's ready budget) was reviewed against the requirements and the specification before its run, by a reviewer who had no part in it. Verdict: accept with changes. Two faults would have stopped the run: the macro rows were split at the die's middle, which now lies in the north row, so every macro counted as south and the clock tree step would have failed; and the trunk loop could stop below R7's 60 ps.
+     - high
+     - The rows are split at the banks' mean height, and a row without its five macros stops the flow. A trunk buffer stays only if the advance at FF stays at 75 ps or more, and an advance under 60 ps stops the flow. The DMA repeaters were split north and south instead of west and east, which would have stacked 256 buffers at each of two points in the central channel. Sizes, citations and the ready margin's wording were corrected, and the strip rule got a check on a bad input.
+     - Run r14 (clock tree step log: rows, trunk buffers and advance). ``make floorplan-check-bad-pins``.
+     - open
 
 Two points were noted without a fault.
 With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.

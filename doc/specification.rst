@@ -227,6 +227,38 @@ Change B needs a truncation event per lane and a write-one-to-clear status bit.
 Both exist in the base design. Each walker registers a truncation pulse, and the STATUS register already has a decoded write strobe for its write-one-to-clear bits.
 The new bit needs one spare flop and about ten gates.
 
+B1 revision
+===========
+
+B1 is a metal-only respin of the base design with two changes.
+Every base cell keeps its place, and the new logic is built from spare cells (section Spare cells) joined by new wiring.
+The B1 RTL is the frozen base RTL with ``eco/b1.patch`` applied, which ``make b1-rtl`` does on a copy in ``build/b1/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Base
+     - B1
+   * - Stop threshold (``CREDIT_STOP``)
+     - 2 credits
+     - 3 credits
+   * - STATUS bit 2
+     - Reads 0
+     - TRUNC, sticky and write-one-to-clear
+
+Change A sets ``CREDIT_STOP`` to 3, so a walker stops issuing bank requests when its credit count is at most 3 instead of 2.
+Only the constant of the stop compare changes.
+The buffer keeps its ``BUFFER_BEATS`` and the queues their ``STEP_DEPTH``, so the walker commits one beat less ahead of the encoder and the credit window is one beat shorter.
+Section Credit window and throughput derives the throughput of each revision.
+Change A assumes one more register stage on the encoder link, as described in the Quetzal-MUX integration notes, section B1 stepping.
+
+Change B adds STATUS.TRUNC, which is set in every cycle in which a walker's truncation pulse is high on any lane, the same pulse that counts in TRUNC_N.
+It is built like DESC_ERR and DMA_ERR, with the event ORed into the held bit after the clearing write has masked it, so a truncation in the cycle of a write of 1 leaves the bit set.
+The bit is a plain flop with a synchronous reset on the free-running ``core_clk`` and no clock gate, because it is realized with a spare flop on an ungated leaf.
+The gate-level change may use at most 30 spare gates for it.
+
 Resets
 ======
 
@@ -331,19 +363,24 @@ It is set from the synthesized area at 155.52 x 311.04 um (section Sizes and mar
 
    * - Region
      - Contents
-   * - North strip (about 57 um)
-     - Packers of lanes 0 and 1, the register bridge and file, the reset synchronizers, and the pins of the register port, clocks, resets and scan.
+   * - North strip (about 76 um)
+     - Packers and output stages of lanes 0 and 1, the register bridge and file, the reset synchronizers, and the pins of the register port, clocks, resets and scan.
    * - Bank field (about 192 um)
      - Eight banks as four facing pairs, two pairs in each of two rows. The pair channels hold the bank registers and the DMA staging. The walkers and arbiters lie in the channel between the rows, and the list macros beside the bank field next to them.
-   * - South strip (about 57 um)
-     - Packer of lane 2.
+   * - South strip (about 38 um)
+     - Packer and output stage of lane 2.
    * - West edge
      - Grant and DMA intake registers at their pins.
    * - East edge
-     - Encoder pins in lane order, lane 0 northmost (lanes 0 and 1 on the north part, lane 2 on the south part), with each lane's output register at its pins.
+     - Encoder pins in lane order, lane 0 northmost, each lane beside its own strip (lanes 0 and 1 beside the north strip, lane 2 beside the south strip), with each lane's output register at its pins.
+
+The strips share the height that the bank field leaves (about 114 um) by the lanes they hold, so the north strip gets two thirds of it.
+The plan for four lanes split it evenly, and with three lanes the south strip held almost no cells while lane 2's packer, lane 1's packer and the crossbar crowded the pair channels and the east column of the bank field (runs r08 to r13, register map of run r13).
 
 Data flows from west to east.
 Grants and DMA beats enter on the west, read data leave the pair channels toward the lane strips, and every encoder link leaves on the east.
+Each DMA data bit is registered at its pin and goes to the staging registers of all four bank pairs and to the list staging.
+It gets one buffer for its loads in the west pair channels and one for those in the east, each at the centre of its loads, so that no net crosses the whole bank field from one driver.
 
 The macro pins lie on the west edge of an unflipped macro, with the read data in the lower 37 um and the address and control pins in the top 6 um.
 In each pair, the west bank is mirrored (MY) so that both pin edges face the pair channel.
@@ -360,7 +397,11 @@ Macro clocking
 --------------
 
 The macro clock pins are taken off the tree before clock tree synthesis and joined to an early branch.
+The branch is built from the register tree's buffer (``BUFx12f``): one buffer beside each macro clock pin, one at the centre of each bank row, and a trunk of buffers in the central channel.
 The macros must be clocked at least 60 ps ahead of their issue registers at the FF corner, which is about 115 ps at SS.
+The flow delays the branch toward 75 ps at FF on its own parasitic estimate, which leaves 15 ps above R7's 60 ps for the difference to the extracted layout.
+Hung directly on the root, the branch was 113.5 ps ahead of the issue registers at FF (run r11), and about 257 ps ahead of the bank read registers at SS (run r10), so the bank read data needed 1,159 delay cells to hold at SS (run r11).
+The flow adds a trunk buffer only while the least advance at FF stays at or above 75 ps, and stops with an error if the advance is under 60 ps before the first one.
 The advance is set at FF because buffer delay roughly halves from SS to FF while the macros' typical-only 50 ps hold time does not.
 The path from issue register to macro keeps over 600 ps of slack at SS, and the read path gains the advance.
 FF hold on the macro inputs is checked at the first clock tree run, and the pair channels keep room for one hold buffer per macro input (1,252 inputs, clocks excluded) until that check passes.
@@ -443,21 +484,31 @@ Bank field and channels
 -----------------------
 
 The core is 151.2 x 306.7 um.
-Two rows of 84 um macros and a central channel of 24.3 um make a bank field of about 192 um, which leaves two lane strips of 57.2 um.
+Two rows of 84 um macros and a central channel of 24.3 um make a bank field of about 192 um, which leaves 114.4 um for the lane strips.
 The central channel holds the three walkers and the eight arbiters.
-The north strip holds two packers and the south strip one, so the south strip has room to spare.
+The north strip holds two packers and the south strip one, so the south strip gets a third of that height (38.07 um, 141 rows) and the north strip the rest (76.38 um).
+In run r13, where the strips were split evenly, each lane's packer and output stage took about 3,000 to 3,600 um2 with its buffers and clock tree, so both strips start at about 50 to 60% cell area.
+Each lane's 160 encoder pins span about 30.5 um at a pitch of four M4 tracks (0.192 um), within the 33 to 35 um beside its strip.
 
 Across the core, five macro widths (the four bank columns and the list macros, 16.72 um each), two pair channels of 20.52 um, a gap of 2.16 um between the pairs and a list channel of 7.56 um take 134.4 um.
-The remaining 16.8 um is split between the west column (intake registers) and the east column (output stages).
+The remaining 16.8 um is split between the west column (intake registers) and the east column beside the list macros.
 A pair channel holds the registers of two banks, the DMA staging of the pair and the reserved hold buffers, about 420 um2, which needs about 8.3 um of width at 60% local utilization, so the 20.52 um channel has ample room.
 
 Longest crossbar path
 ---------------------
 
 The longest crossbar path runs from the read register of a south-row bank to the crossbar register of lane 0.
-It crosses the bank field (about 192 um) and about 85 um from the west pair channel toward lane 0, about 275 um in all, on M5 or M7 over the macros.
-With the kit's extraction values for M5 (about 19 ohm and 0.17 fF per um), the wire is about 5.3 kohm and 47 fF, so it needs three or four repeaters and costs about 150 ps at SS.
-With clock-to-output, the 8:1 select, setup and 28 ps of uncertainty, the path uses about 340 ps of the 943 ps cycle.
+It crosses the bank field (about 192 um) and about 100 um from the west pair channel toward lane 0 in the taller north strip, about 294 um in all, on M5 or M7 over the macros.
+With the kit's extraction values for M5 (about 19 ohm and 0.17 fF per um), the wire is about 5.6 kohm and 50 fF, so it needs three or four repeaters and costs about 160 ps at SS.
+With clock-to-output, the 8:1 select, setup and 28 ps of uncertainty, the path uses about 350 ps of the 943 ps cycle.
+
+Encoder ready
+-------------
+
+The ready of each encoder link arrives at 65% of the period, 613 ps after the mean register clock, and reaches about 160 output register load enables through a buffer tree, a select and the register's setup, with 28 ps of uncertainty.
+That leaves about 300 ps at SS, of which the tree and the select took about 160 to 200 ps in run r11.
+In that run the flow's last report gave -1.0 ps as its worst setup slack, while sign-off found these paths up to 18.6 ps short on the extracted layout, so the flow budgets the ready 25 ps later than the specification and its repair works toward about 20 ps of setup slack on them.
+Hold on the ready keeps the specification's budget in the flow.
 
 Credit window and throughput
 ----------------------------

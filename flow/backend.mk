@@ -51,3 +51,7 @@ route-pictures:
 	  openroad -gui -no_splash $(BACKEND_DIR)/picture.tcl
 	for picture in layout congestion; do \
 	  convert $(ROUTE_PICTURES)_$$picture.png -colors 64 $(ROUTE_PICTURES)_$$picture.png; done
+	env PICTURE_DB=$(BACKEND_RESULTS)/$(TIMING_DB) PICTURE_PREFIX=$(ROUTE_PICTURES) \
+	  openroad -no_init -exit $(BACKEND_DIR)/module_map.tcl
+	env DENSITY_DB=$(BACKEND_RESULTS)/$(TIMING_DB) openroad -no_init -exit $(BACKEND_DIR)/density_squares.tcl \
+	  | tee $(ROUTE_PICTURES)_density.txt

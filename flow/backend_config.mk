@@ -18,7 +18,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # default, level-4 buffers of the register tree were pushed into the channel
 # between the bank rows, up to 130 um from their leaves (run r09), and the
 # free registers' clock spread over 240 ps at SS.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_obstruction_aware
+# The gated branches are balanced by level against the free ones. Without
+# it, the bank read registers behind their read gates were clocked up to
+# 270 ps after the macros at SS (run r13, after the tree), and hold after
+# the tree missed on 3,725 endpoints, which the repair fixed with delay cells.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_obstruction_aware \
+  -balance_levels
 export POST_CTS_TCL = $(QMUX_FLOW)/post_cts.tcl
 
 # Hold margin (ps)

@@ -218,3 +218,73 @@ foreach iterm [build_tree $reset_root core_reset] {
     }
   }
 }
+
+# build the DMA data repeaters
+# Each DMA data bit goes to the staging registers of all four bank pairs and
+# to the list staging, so its net spans the bank field. The resizer drove
+# each such net from one inverter, to staging pairs up to 135 um apart, and
+# 46 pins missed the slew limit at SS in sign-off (run r11). Each bit gets
+# one buffer for its loads in the north bank row and one for those in the
+# south row, at the centre of its loads. The north and south rows mirror
+# each other about the central channel, so a bit's loads in one row lie at
+# about one height, and the buffers of the 256 bits spread along the rows.
+set bank_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    lappend bank_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set field_middle [expr {[tcl::mathop::+ {*}$bank_y] / [llength $bank_y]}]
+set dma_bits 0
+set dma_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match {u_dma.input_data_q*} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set root [[$inst findITerm QN] getNet]
+
+  # step through the output inverter that synthesis adds to the flop
+  set loads [lmap iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  if {[llength $loads] == 1 && [string match {INV*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set root [[[lindex $loads 0] getInst] findITerm Y]
+    set root [$root getNet]
+  }
+
+  # split the loads at the middle of the bank field
+  set sides [dict create north {} south {}]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend sides [expr {$y > $field_middle ? "north" : "south"}] [list $x $y $iterm]
+  }
+  set name [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]
+  dict for {side members} $sides {
+    if {[llength $members] < 2} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 0]
+      incr y [lindex $member 1]
+      [lindex $member 2] disconnect
+    }
+    set group [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
+      [lmap member $members {lindex $member 2}]]
+    set buffer [drive_groups $block [list $group] [$db findMaster BUFx4f_ASAP7_75t_L] dma_${side}_$name]
+    [$buffer findITerm A] connect $root
+    incr dma_buffers
+  }
+  incr dma_bits
+}
+if {$dma_bits != 256} {
+  utl::error FLW 703 "found $dma_bits DMA input data registers, expected 256"
+}
+utl::info FLW 704 "DMA data repeaters: $dma_buffers buffers on $dma_bits bits, split at y [format %.2f [expr {double($field_middle) / [$block getDbUnitsPerMicron]}]] um"

@@ -36,10 +36,9 @@ set list_height [expr {double([$list_master getHeight]) / $dbu}]
 
 # Row layout. The channel between the rows holds the walkers and arbiters,
 # and the strips above and below hold the lane packers.
-set central_channel 24.3
-set strip [expr {($core_uy - $core_ly - 2 * $bank_height - $central_channel) / 2}]
-set south_y [snap [expr {$core_ly + $strip}] 0.27]
-set north_y [snap [expr {$south_y + $bank_height + $central_channel}] 0.27]
+source [file join [file dirname [info script]] strips.tcl]
+lassign [lane_strips $core_ly $core_uy $bank_height] south_y north_y
+utl::info FLW 104 "south strip [format %.2f [expr {$south_y - $core_ly}]] um, north strip [format %.2f [expr {$core_uy - $north_y - $bank_height}]] um"
 
 # Column layout. Each pair channel holds its banks' registers and the DMA
 # staging, the back gap separates two pairs, and the list channel holds the

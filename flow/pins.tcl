@@ -71,31 +71,45 @@ proc spread_pins {pins edge first last} {
   utl::info FLW 203 "$count pins on the $edge edge from [format %.2f $first] to [format %.2f $last] um"
 }
 
-set middle_y [expr {$die_height / 2}]
 set middle_x [expr {$die_width / 2}]
 
+# find the lane strips and the central channel
+source [file join [file dirname [info script]] strips.tcl]
+set core [$block getCoreArea]
+set bank_master [[ord::get_db] findMaster fakeram_256x128]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+lassign [lane_strips [expr {double([$core yMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}] \
+  $bank_height] south_y north_y north_top
+set channel_y [expr {($south_y + $bank_height + $north_y) / 2}]
+
 # West edge: DMA data halves north and south of the grant and DMA control
+# The control pins face the central channel, where the walkers are.
 set west_control [port_list $block {dma_valid dma_ready dma_addr grant_valid grant_ready grant_desc}]
 set dma_high [lrange [port_bits $block dma_data] 0 127]
 set dma_low [lrange [port_bits $block dma_data] 128 255]
-spread_pins $dma_high west [expr {$die_height - $edge_margin}] [expr {$middle_y + 32}]
-spread_pins $west_control west [expr {$middle_y + 30}] [expr {$middle_y - 30}]
-spread_pins $dma_low west [expr {$middle_y - 32}] $edge_margin
+spread_pins $dma_high west [expr {$die_height - $edge_margin}] [expr {$channel_y + 32}]
+spread_pins $west_control west [expr {$channel_y + 30}] [expr {$channel_y - 30}]
+spread_pins $dma_low west [expr {$channel_y - 32}] $edge_margin
 
 # East edge: encoder links in lane order, lane 0 northmost
-set lane_span 50.0
-set lane_tops [list \
-  [expr {$die_height - $edge_margin}] \
-  [expr {$die_height - $edge_margin - $lane_span}] \
-  [expr {$edge_margin + 2 * $lane_span}] \
-  [expr {$edge_margin + $lane_span}]]
-foreach lane {0 1 2 3} top $lane_tops {
+# Each lane's pins face its own strip, so that its packer and output stage
+# sit between its bank read pins and its encoder pins: lanes 0 and 1 share
+# the north strip, lane 2 has the south strip.
+set north_span [expr {($die_height - $edge_margin - $north_top - 1) / 2}]
+set lane_spans [list \
+  [list [expr {$die_height - $edge_margin}] [expr {$die_height - $edge_margin - $north_span + 1}]] \
+  [list [expr {$north_top + 1 + $north_span - 1}] [expr {$north_top + 1}]] \
+  [list [expr {$south_y - 1}] $edge_margin]]
+foreach lane {0 1 2} span $lane_spans {
   if {[$block findBTerm enc${lane}_valid] eq "NULL"} {
-    continue
+    utl::error FLW 204 "encoder lane $lane has no pins"
   }
   set lane_pins [port_list $block [list enc${lane}_valid enc${lane}_ready enc${lane}_sop enc${lane}_eop \
     enc${lane}_bytes enc${lane}_tag enc${lane}_data]]
-  spread_pins $lane_pins east $top [expr {$top - $lane_span + 2}]
+  spread_pins $lane_pins east {*}$span
+}
+if {[$block findBTerm enc3_valid] ne "NULL"} {
+  utl::error FLW 205 "the east edge is laid out for three lanes"
 }
 
 # North edge: register port, clocks and resets, scan

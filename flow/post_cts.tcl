@@ -44,19 +44,38 @@ while {1} {
   set root_net $next_net
 }
 utl::info FLW 823 "macro clock branch starts on [$root_net getName]"
-set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+
+# The bank rows lie on either side of the central channel, whose middle is
+# the mean height of the banks.
+set bank_middle 0
+set bank_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set box [$inst getBBox]
+    set bank_middle [expr {$bank_middle + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr bank_count
+  }
+}
+set bank_middle [expr {$bank_middle / $bank_count}]
 
 # group the macro clock pins by bank row
 set rows [dict create north {} south {}]
 foreach name $::qmux_macro_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [pin_centre $pin] x y
-  dict lappend rows [expr {$y > $die_middle ? "north" : "south"}] [list $pin $x $y]
+  dict lappend rows [expr {$y > $bank_middle ? "north" : "south"}] [list $pin $x $y]
+}
+
+dict for {row pins} $rows {
+  if {[llength $pins] != 5} {
+    utl::error FLW 820 "the $row bank row has [llength $pins] macro clock pins, expected 5"
+  }
 }
 
 # give each row a buffer at the centre of its pins, and each macro its own
-# The macro clock pins load 25 fF each, so a buffer beside each pin keeps
-# the row wire light.
+# The branch uses the register tree's buffer throughout, so that its delay
+# follows the register tree's across corners. The macro clock pins load
+# 25 fF each, so a buffer beside each pin keeps the row wire light.
 set count 0
 dict for {row pins} $rows {
   set x 0
@@ -69,7 +88,7 @@ dict for {row pins} $rows {
     [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
   foreach entry $pins {
     lassign $entry pin x y
-    $pin connect [clock_buffer macro_clock_$count BUFx4f_ASAP7_75t_L $row_net $x $y]
+    $pin connect [clock_buffer macro_clock_$count BUFx12f_ASAP7_75t_L $row_net $x $y]
     incr count
   }
 }
@@ -91,6 +110,59 @@ set shift_period 10000
 set_max_delay $shift_period -from [get_ports scan_en]
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
 estimate_parasitics -placement
+
+# delay the macro branch to the advance that R7 needs
+# The macros must be clocked at least 60 ps ahead of their issue registers
+# at FF (design review R7). Hung on the root, the branch was 113.5 ps ahead
+# at FF (run r11), and the bank read registers, which sit behind their read
+# gates, were clocked about 257 ps after the macros at SS (run r10), which
+# cost delay cells on every read data bit. Trunk buffers go in ahead of the
+# row buffers, in the central channel, while the least advance at FF stays
+# at 75 ps or more on the flow's estimate. A buffer that would take it
+# below 75 ps is taken out again, so that 15 ps stay for the difference
+# between the estimate and the extraction.
+source [file join [file dirname [info script]] clock_advance.tcl]
+set advance_floor 75.0
+set north_row [$block findInst macro_clock_north]
+set south_row [$block findInst macro_clock_south]
+lassign [$north_row getLocation] north_x north_y
+lassign [$south_row getLocation] south_x south_y
+set trunk_x [expr {($north_x + $south_x) / 2}]
+set trunk_y [expr {($north_y + $south_y) / 2}]
+set trunk_net $root_net
+lassign [macro_advance BC] advance macro
+utl::info FLW 825 "macro clock advance at FF [format %.1f $advance] ps at $macro, no trunk buffer"
+if {$advance < 60.0} {
+  utl::error FLW 826 "macro clock advance at FF is [format %.1f $advance] ps with no trunk buffer, under the 60 ps that R7 needs"
+}
+set trunk 0
+while {$trunk < 12} {
+  set buffer_net [clock_buffer macro_clock_trunk_$trunk BUFx12f_ASAP7_75t_L $trunk_net $trunk_x $trunk_y]
+  [$north_row findITerm A] connect $buffer_net
+  [$south_row findITerm A] connect $buffer_net
+  estimate_parasitics -placement
+  lassign [macro_advance BC] next_advance next_macro
+  if {$next_advance < $advance_floor} {
+    # take the last buffer out again
+    [$north_row findITerm A] connect $trunk_net
+    [$south_row findITerm A] connect $trunk_net
+    set buffer [$block findInst macro_clock_trunk_$trunk]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    estimate_parasitics -placement
+    break
+  }
+  set trunk_net $buffer_net
+  set advance $next_advance
+  set macro $next_macro
+  incr trunk
+  utl::info FLW 825 "macro clock advance at FF [format %.1f $advance] ps at $macro, $trunk trunk buffers"
+}
+utl::info FLW 829 "macro clock branch with $trunk trunk buffers, advance at FF [format %.1f $advance] ps"
+lassign [macro_advance WC] slow_advance macro
+utl::info FLW 827 "macro clock advance at SS [format %.1f $slow_advance] ps at $macro"
+lassign [read_lead WC] lead macro
+utl::info FLW 828 "read registers clocked up to [format %.1f $lead] ps after $macro at SS"
 
 # repair setup, then hold
 repair_timing_helper -setup

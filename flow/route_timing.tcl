@@ -34,6 +34,49 @@ foreach corner {WC BC} {
 foreach delay {max min} {
   puts $summary "$delay violating endpoints [sta::endpoint_violation_count $delay]"
 }
+
+# count hold cells by type, and the area with spares
+set hold_cells [dict create]
+set cell_area 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_cells [$master getName]
+  }
+}
+set core_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
+dict for {master count} $hold_cells {
+  puts $summary "hold cells $master $count"
+}
+puts $summary [format "hold cells %d" [tcl::mathop::+ 0 {*}[dict values $hold_cells]]]
+puts $summary [format "utilization with spares, taps and macros %.2f%%" [expr {100 * $cell_area / $core_area}]]
+
+# macro clock advance and the read registers' lag
+source [file join [file dirname [info script]] clock_advance.tcl]
+source /opt/signoff/sdc.tcl
+foreach corner {BC WC} {
+  lassign [macro_advance $corner] advance macro
+  puts $summary [format "%s macro clock advance %.1f ps at %s" $corner $advance $macro]
+  lassign [read_lead $corner] lead macro
+  puts $summary [format "%s read registers up to %.1f ps after %s" $corner $lead $macro]
+}
+set scene [sta::find_scene BC]
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
+puts $summary [format "BC macro input hold worst %.1f ps" \
+  [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay min -corner BC -to $macros] 0] slack]]]
+
+# hold and setup on the encoder ready paths
+foreach lane {0 1 2} {
+  set setup_path [lindex [find_timing_paths -path_delay max -corner WC -from [get_ports enc${lane}_ready]] 0]
+  set hold_path [lindex [find_timing_paths -path_delay min -corner BC -from [get_ports enc${lane}_ready]] 0]
+  puts $summary [format "enc%d_ready setup WC %.1f ps hold BC %.1f ps" $lane \
+    [sta::time_sta_ui [get_property $setup_path slack]] [sta::time_sta_ui [get_property $hold_path slack]]]
+}
 close $summary
 utl::info FLW 831 "summary in ${prefix}_summary.txt"
 

@@ -246,15 +246,20 @@ def check_pins(checks, block):
     checks.report("pin sides", not wrong, f"{len(wrong)} misplaced" + (f", first {wrong[0]}" if wrong else ""))
     checks.report("pin layers", not high, f"{len(high)} signal pins above {SIGNAL_TOP}")
 
-    middle = (die.yMin() + die.yMax()) / 2
+    # each lane's pins face its strip: lanes 0 and 1 above the bank field,
+    # the rest below it
+    banks = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
+    field_bottom = min(box.yMin() for box in banks) if banks else die.yMax()
+    field_top = max(box.yMax() for box in banks) if banks else die.yMin()
     order = sorted(lanes)
-    complete = order == list(range(len(order))) and len(order) >= 3
+    complete = order == list(range(len(order))) and len(order) >= 3 and bool(banks)
     ordered = complete and all(min(lanes[a]) > max(lanes[b]) for a, b in zip(order, order[1:]))
-    halves = complete and all(min(lanes[lane]) > middle for lane in order if lane < 2) \
-        and all(max(lanes[lane]) < middle for lane in order if lane >= 2)
-    checks.report("lane order on the east edge", ordered and halves,
-                  f"lanes {order}, lane 0 northmost, lanes 0 and 1 north, the rest south" if ordered and halves
-                  else f"lanes found {order}, order {'kept' if ordered else 'broken'}, halves {'kept' if halves else 'broken'}")
+    strips = complete and all(min(lanes[lane]) > field_top for lane in order if lane < 2) \
+        and all(max(lanes[lane]) < field_bottom for lane in order if lane >= 2)
+    checks.report("lane order on the east edge", ordered and strips,
+                  f"lanes {order}, lane 0 northmost, lanes 0 and 1 beside the north strip, the rest beside the south strip"
+                  if ordered and strips
+                  else f"lanes found {order}, order {'kept' if ordered else 'broken'}, strips {'kept' if strips else 'broken'}")
 
 
 def check_supply(checks, block):
