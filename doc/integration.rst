@@ -110,13 +110,35 @@ The B1 stepping is a metal-only respin of the base design.
 Base ships without its two changes, and both revisions are delivered.
 B1 keeps the outline, the pins and the placement of every cell, so the LEF and the pin plan are the same for both.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base
+     - B1
+   * - Ports
+     - As in the interface document
+     - Same
+   * - STATUS bit 2
+     - Reads 0
+     - TRUNC, sticky and write-one-to-clear
+   * - Other registers, ID included
+     - As in the interface document
+     - Same
+   * - Stop threshold of a lane
+     - 2 free beats
+     - 3 free beats
+
 Change A makes a lane stop issuing bank requests when its output buffer has 3 free beats instead of 2.
-This lets the encoder link take one more register stage in the repeater channel.
-Change A awaits the encoder owner's approval of that stage, and until then the channel stays as in base.
+It assumes one more register stage on the encoder link in the repeater channel.
+That stage waits for the encoder owner's approval, and until it is approved the channel stays as section Encoder repeater channel describes it.
 The throughput margin of each revision is derived in the Quetzal-MUX specification, section Sizes and margins.
 
-Change B adds STATUS bit 2 (TRUNC), which is sticky and write-one-to-clear.
-It is set when a grant's SDUs overflow its transport-block size and the lane truncates the block, and a set wins over a clear in the same cycle.
-In base the bit reads 0, and the per-lane TRUNC_N counters give the same event.
+Change B adds STATUS bit 2 (TRUNC).
+It is set when a grant's SDUs overflow its transport-block size and a lane truncates the block, and it stays set until software writes 1 to it.
+A truncation in the cycle of that write wins, and the bit stays set.
+The Quetzal-MUX interface document, section Registers, gives the exact rules.
+In base the bit reads 0, and in both revisions the per-lane TRUNC_N counters count the same event.
 
 Neither change alters the ID register, so software that must know the stepping takes it from the SoC.

@@ -347,6 +347,21 @@ The last beat carries the rest (``encN_bytes`` from 1 to 16), and its unused byt
 While ``encN_valid`` is high and ``encN_ready`` is low, every ``encN`` output holds.
 Blocks on one link never interleave, but there can be idle cycles between the beats of a block.
 
+Each lane reads ahead of its link into an output buffer, and it stops issuing bank requests when the room left in the buffer, after the beats already requested, is at most the stop threshold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - Stop threshold
+   * - Base
+     - 2 free beats
+   * - B1
+     - 3 free beats
+
+The threshold changes neither the handshake nor the contents of a block, only how far a lane reads ahead, so beats can be spaced differently in the two revisions.
+
 DMA writes
 ==========
 
@@ -400,7 +415,7 @@ Counters are 32 bits wide and wrap.
      - STATUS
      - W1C
      - 0
-     - [0] DESC_ERR, [1] DMA_ERR. Writing 1 clears a bit.
+     - [0] DESC_ERR, [1] DMA_ERR, [2] TRUNC in B1 (reads 0 in base). Writing 1 clears a bit.
    * - 0x0C
      - LANE_BUSY
      - RO
@@ -429,7 +444,12 @@ Counters are 32 bits wide and wrap.
 
 A lane whose LANE_EN bit is 0 gets no new grant, and a block in progress on it finishes.
 STATUS bits that are not listed read 0.
-The B1 stepping adds STATUS bit 2 (TRUNC), which is described in the Quetzal-MUX integration notes, section B1 stepping.
+
+In the B1 revision, STATUS.TRUNC is set when any lane truncates a block (section Transport blocks), at the same edge at which that lane's TRUNC_N counts it.
+It stays 1 until you write 1 to bit 2.
+A truncation in the cycle in which the core domain performs that write wins, and the bit stays 1, as for the other STATUS bits (section Where requests meet).
+In the base revision bit 2 reads 0 and a write to it has no effect.
+B1 changes no other register, and ID reads the same in both revisions.
 
 Where requests meet
 ===================
