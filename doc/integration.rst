@@ -58,6 +58,80 @@ The pins are in lane order from north to south, lanes 0 and 1 on the north part 
 An extra register stage in the channel is not allowed in the base design.
 It depends on Change A of the B1 stepping (section B1 stepping).
 
+Pin plan
+========
+
+The block is 155.52 um wide and 311.04 um tall, and its 975 signal pins lie on the west, east and north edges.
+Each pin is 24 nm wide and reaches 0.3 um into the die, on the 48 nm tracks of M4 at the west and east edges and of M5 at the north edge.
+Within a group the pins follow the order given, with bus bits from the highest down.
+Positions are pin centres along the edge, measured from the south-west corner of the die (y on the west and east edges, x on the north edge).
+The figures are those of the layout of run r11, and ``qmux_pins.csv`` among the hand-off views lists every pin with its rectangle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 8 22 14
+
+   * - Pins, in order
+     - Count
+     - Edge
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``dma_data[255:128]``
+     - 128
+     - west
+     - M4
+     - 304.188 to 188.364
+     - 0.912
+   * - ``dma_valid``, ``dma_ready``, ``dma_addr``, ``grant_valid``, ``grant_ready``, ``grant_desc``
+     - 143
+     - west
+     - M4
+     - 182.796 to 128.268
+     - 0.384
+   * - ``dma_data[127:0]``
+     - 128
+     - west
+     - M4
+     - 122.652 to 6.828
+     - 0.912
+   * - Lane 0: ``enc0_valid``, ``enc0_ready``, ``enc0_sop``, ``enc0_eop``, ``enc0_bytes``, ``enc0_tag``, ``enc0_data``
+     - 160
+     - east
+     - M4
+     - 303.948 to 258.156
+     - 0.288
+   * - Lane 1, in the same order
+     - 160
+     - east
+     - M4
+     - 253.932 to 208.140
+     - 0.288
+   * - Lane 2, in the same order
+     - 160
+     - east
+     - M4
+     - 104.892 to 59.100
+     - 0.288
+   * - ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - 75
+     - north
+     - M5
+     - 7.692 to 68.076
+     - 0.816
+   * - ``cfg_rst_n``, ``cfg_clk``, ``core_clk``, ``core_rst_n``
+     - 4
+     - north
+     - M5
+     - 74.796 to 80.700
+     - 1.968
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - north
+     - M5
+     - 85.788 to 149.532
+     - 3.984
+
 Clocks and resets
 =================
 
@@ -86,22 +160,169 @@ Power
 =====
 
 The block's supply pins are the M9 straps of its power mesh, and M8 and M9 carry power only.
-The static drop limit of 2% per rail applies from the M9 straps inward.
+The straps are 0.4 um wide and run from south to north, with ``VDD`` and ``VSS`` alternating every 5.4 um (run r11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 36 32
+
+   * - Net
+     - Full-height straps
+     - West edges, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 14
+     - 9.36 to 149.76, every 10.8
+     - 2.151 to 308.889
+   * - ``VSS``
+     - 14
+     - 3.96 to 144.36, every 10.8
+     - 2.120 to 308.920
+
+Each net also has two short straps beside the two list memories, ``VDD`` at x = 124.236 um and ``VSS`` at x = 147.676 um, both over y = 100 to 145 um and 166 to 211 um.
+Connect the SoC grid to every strap of both nets, because the block's drop is judged with the grid fed at each of its M9 pins.
+
+The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.
 The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
-The memories draw 54 mW at full rate, and the block's total power is taken from the workload run.
+The block's own drop, and so the share of the limit that it takes, is not computed yet.
+The sign-off drop analysis of run r11 stopped because the supply pins of the 2,349 spare gates were on no net, and run r13, the only later one, stopped before the end of the detailed route.
+
+The memories draw 54 mW at full rate.
+Sign-off put the block's power on the bench's workload at 113.6 mW in run r11, of which 84.1 mW is the macros' power estimated from their Liberty views alone.
 
 Scan
 ====
 
-Every flop is a scan flop in the synthesized netlist, and the block will have eight chains, balanced to within one flop and stitched in the layout.
-``scan_in[i]`` will feed chain i and ``scan_out[i]`` end it.
-The chains are not stitched yet, so ``scan_out`` is tied low and ``scan_in`` is unread in the current netlist as in the RTL.
+Every flop is a scan flop (``SDFHx1``), the spare flops included, and the layout stitches them into eight chains balanced to within one flop.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+The chains are ordered by location after placement and then along the leaves of the clock tree, so the order belongs to one layout.
+``scan_chains.txt`` beside the variant's final database lists it cell by cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Chain
+     - Cells in run r11
+     - Bit at ``scan_out``
+   * - 0
+     - 2,391 flops (2,309 on ``core_clk`` and 82 on ``cfg_clk``) and the lockup latch ``scan_lockup_0``
+     - inverted
+   * - 1 to 6
+     - 2,391 flops each, on ``core_clk``
+     - inverted
+   * - 7
+     - 2,390 flops, on ``core_clk``
+     - as shifted in
+
+``SDFHx1`` drives the next scan input from QN, so a chain with an odd number of flops returns its input inverted.
+The 19,127 flops of run r11 shifted through all eight chains without an error in ``make scan-shift``.
 
 ``scan_en`` must be 0 in functional operation.
 For shift, raise ``scan_en`` and clock both ``core_clk`` and ``cfg_clk`` with one 100 MHz clock.
 Chains that cross from ``cfg_clk`` to ``core_clk`` have a lockup latch, so the two clocks must be in phase during shift.
 ``scan_en`` also opens every clock gate, so every scan flop receives the shift clock.
 The sign-off shift mode times the block in this state, with ``scan_en`` held at 1 and both clocks at 10 ns.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views from the final database of each back-end variant in ``VIEWS_VARIANTS``, which are ``route`` (base) and ``b1`` unless you name others.
+A variant without a final database stops the target with an error, so to build base alone you give ``VIEWS_VARIANTS=route``.
+The views go to ``build/views/VARIANT``, and the logs and run-time copies to ``build/viewswork/VARIANT``.
+Each OpenROAD step runs in a session of its own on two threads, with its script in ``flow/views``.
+For base, on the layout of run r11, the whole target took 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - View
+     - Contents
+     - Made by
+   * - ``qmux.gds``
+     - layout
+     - a copy of ``6_final.gds``
+   * - ``qmux.lef``
+     - outline, signal and supply pins, and every layer up to M9 blocked from y = 2.12 um (the lowest shape) to the north edge
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``physical.tcl``
+   * - ``qmux.v``
+     - netlist without supply pins, fill, taps or decap, equal to the flow's ``6_final.v``
+     - ``write_verilog`` in ``physical.tcl``
+   * - ``qmux_pg.v``
+     - netlist with ``VDD`` and ``VSS`` on every cell, fill, taps and decap included
+     - ``write_verilog -include_pwr_gnd`` in ``physical.tcl``
+   * - ``qmux_pins.csv``
+     - every pin rectangle with its edge and layer
+     - ``physical.tcl``
+   * - ``qmux_SS.lib``, ``qmux_TT.lib``, ``qmux_FF.lib``
+     - timing models
+     - ``write_timing_model`` in ``model.tcl``, one session per corner
+   * - ``qmux_SS.spef``, ``qmux_TT.spef``, ``qmux_FF.spef``
+     - parasitics
+     - ``extract_parasitics`` with the platform's rules in ``extract.tcl``
+   * - ``qmux_func.sdc``, ``qmux_shift.sdc``
+     - constraints of each mode
+     - ``write_sdc`` in ``constraints.tcl``, one session per mode
+
+``make views-check`` checks that every view of each variant is there, is not empty and holds the line that marks its kind (for example ``MACRO qmux`` in the LEF file).
+``make views-check-bad`` shows it failing on a set of links to the base views in which ``qmux_TT.lib`` is missing and ``qmux_shift.sdc`` is empty.
+
+The M9 blockage of the abstract covers the supply straps as well.
+How the SoC grid joins the straps through it has not been tried yet.
+
+Timing models
+-------------
+
+Each Liberty model is written in a session with its corner alone loaded, because with several corners loaded every model gets the slow corner's clock-to-output delay.
+The models are written from the flow's constraints (``constraints/qmux_flow.sdc``) without the driving cell of the inputs, since ``write_timing_model`` would add the clock port's driver to every arc.
+Those constraints leave ``scan_en`` free, so the models hold the arcs of both modes.
+In the functional mode at the top, the checks from ``scan_in`` to ``core_clk`` are not real, and you can cut them with a false path.
+
+The models carry no on-chip variation derate, because ``write_timing_model`` sets the constraints' derates aside (a TT model written with and without them came out the same).
+Apply your own derate to the block at the top.
+The extra 10% that the block's constraints put on the macros is not in the models either.
+
+The setup, hold and clock-to-output arcs include the block's clock insertion delay, which the models give as the clock ports' clock tree paths:
+
+.. list-table:: Clock insertion in the models of run r11, least to greatest (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 125 to 437
+     - 98 to 368
+     - 83 to 329
+   * - ``cfg_clk``
+     - 48 to 59
+     - 37 to 46
+     - 31 to 39
+
+Parasitics
+----------
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction of the routed database, and only their names tell the corners apart.
+Apart from its date line, it equals the flow's ``6_final.spef`` and the parasitics that sign-off extracted for each corner in run r11.
+
+Constraints
+-----------
+
+``qmux_func.sdc`` and ``qmux_shift.sdc`` hold the constraints of each mode as sign-off reads them (the variant's sign-off configuration lists the files), written out flat by ``write_sdc`` in a session with all three corners loaded.
+Every name in them is resolved.
+The port delays name the register clock pin nearest the mean clock arrival as their reference pin, and the exceptions name their registers and pins.
+They keep the driving cell and the load of the ports, and they name cells inside the block, so they apply to runs with ``qmux`` as the top design, on ``qmux.v`` and a SPEF file.
+Sign-off times one corner per session, so at a given corner it may take a different reference register from the one in these files, which is chosen across the three corners.
+
+Views of B1
+-----------
+
+The B1 views are built by the same target from the variant ``b1`` into ``build/views/b1``, and they are checked in the same way.
+Section B1 stepping gives what differs between the two sets.
 
 B1 stepping
 ===========
