@@ -223,9 +223,9 @@ foreach iterm [build_tree $reset_root core_reset] {
 # Each DMA data bit goes to the staging registers of all four bank pairs and
 # to the list staging, so its net spans the bank field. The resizer drove
 # each such net from one inverter, to staging pairs up to 135 um apart, and
-# 46 pins missed the slew limit at SS in sign-off (run r11). Each bit gets
-# one buffer for its loads in the north bank row and one for those in the
-# south row, at the centre of its loads. The north and south rows mirror
+# 46 pins missed the slew limit at SS in sign-off (run r11). Each net of a
+# bit that reaches both bank rows gets one buffer for its loads in the
+# north row and one for those in the south row, at the centre of its loads. The north and south rows mirror
 # each other about the central channel, so a bit's loads in one row lie at
 # about one height, and the buffers of the 256 bits spread along the rows.
 set bank_y {}
@@ -242,45 +242,51 @@ foreach inst [$block getInsts] {
   if {![string match {u_dma.input_data_q*} [string map {\\ {}} [$inst getName]]]} {
     continue
   }
-  set root [[$inst findITerm QN] getNet]
-
-  # step through the output inverter that synthesis adds to the flop
-  set loads [lmap iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else { continue }
-  }]
-  if {[llength $loads] == 1 && [string match {INV*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set root [[[lindex $loads 0] getInst] findITerm Y]
-    set root [$root getNet]
-  }
-
-  # split the loads at the middle of the bank field
-  set sides [dict create north {} south {}]
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend sides [expr {$y > $field_middle ? "north" : "south"}] [list $x $y $iterm]
-  }
   set name [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]
-  dict for {side members} $sides {
-    if {[llength $members] < 2} {
+
+  # Follow the flop's output through the buffers and inverters that
+  # synthesis put on it, to each net that carries its staging loads. The
+  # next flop of the scan chain is left where it is.
+  set pending [list [[$inst findITerm QN] getNet]]
+  set index 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sides [dict create north {} south {}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+        continue
+      }
+      set box [$load getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend sides [expr {$y > $field_middle ? "north" : "south"}] [list $x $y $iterm]
+    }
+
+    # split the loads at the middle of the bank field
+    if {[llength [dict get $sides north]] == 0 || [llength [dict get $sides south]] == 0} {
       continue
     }
-    set x 0
-    set y 0
-    foreach member $members {
-      incr x [lindex $member 0]
-      incr y [lindex $member 1]
-      [lindex $member 2] disconnect
+    dict for {side members} $sides {
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 0]
+        incr y [lindex $member 1]
+        [lindex $member 2] disconnect
+      }
+      set group [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
+        [lmap member $members {lindex $member 2}]]
+      set buffer [drive_groups $block [list $group] [$db findMaster BUFx4f_ASAP7_75t_L] dma_${side}_${name}_$index]
+      [$buffer findITerm A] connect $net
+      incr dma_buffers
+      incr index
     }
-    set group [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] \
-      [lmap member $members {lindex $member 2}]]
-    set buffer [drive_groups $block [list $group] [$db findMaster BUFx4f_ASAP7_75t_L] dma_${side}_$name]
-    [$buffer findITerm A] connect $root
-    incr dma_buffers
   }
   incr dma_bits
 }
