@@ -21,6 +21,8 @@ ci-checks:
 	$(MAKE) docs-check
 	@echo "ci: lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	@echo "ci: B1 bench, and the bench checks on planted faults"
+	$(MAKE) bench-b1 bench-b1-bad bench-ce-bad
 	@echo "ci: flow through global placement"
 	$(MAKE) place-gp
 	@echo "ci: early sign-off on the placed database"
@@ -68,7 +70,8 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan_shift.mk
--include eco/b1.mk flow/eco.mk flow/eco_b1.mk flow/views.mk
+include eco/b1.mk tb/b1_bench.mk
+-include flow/eco.mk flow/eco_b1.mk flow/views.mk
 
 # Sign-off from a clean checkout: the flow to GDS, the command in every mode
 # and the project's own scripts. It takes hours, so CI leaves it out.

@@ -107,6 +107,7 @@ Consecutive words fall in consecutive banks, so a lane that walks an SDU visits 
 Consecutive entries alternate between the two list macros.
 
 Every macro is placed behind a wrapper (``qmux_sram_256x128``, ``qmux_sram_256x64``).
+A macro's chip enable is asserted only in a cycle in which that macro is written by the DMA port or read for a walker or a lane, so every chip enable stays low while the block is idle and while the core domain is in reset.
 The macros have a typical timing view only, so every timing figure on a path through a macro is an estimate, and the constraints derate the macros by 10%.
 
 Units
@@ -548,6 +549,7 @@ An eight-beat buffer would have left a window of five beats in B1, only just eno
 A step stays outstanding for at least five cycles (four of read latency and one to be taken), plus the registered step pulse, so the eight queue entries sustain one step per cycle.
 
 On the random-grant workload the RTL bench measures 14.06 bytes per cycle per lane and 42.18 in all over 3,686 cycles (bench run ``workload``, from commit b093933 on), against the specification's 8 bytes per cycle per lane.
+With the B1 RTL and its stop threshold of 3, the same run gives 12.74 bytes per cycle per lane and 38.21 in all over 4,069 cycles (bench run ``workload`` with ``+revision=b1``, ``make bench-b1``).
 
 List-read rate
 --------------
@@ -581,7 +583,8 @@ Reference model
 
 The Python reference model (``model/qmux_model.py``) takes the PDU buffer, the list memory and a sequence of descriptors and gives, for each descriptor, the transport block byte for byte, its truncation flag and its tag, or no block for an error descriptor.
 It follows the formats of the Quetzal-MUX interface document.
-It leaves out time: lane assignment, the order between lanes, credits, back-pressure, DMA timing (it reads a memory image), registers and resets.
+For each stepping (``--revision base`` or ``b1``) it also gives the stop threshold with the credit rules of section Credits, and STATUS cycle by cycle, where only B1 has the TRUNC bit.
+It leaves out time: lane assignment, the order between lanes, the credit loop, back-pressure, DMA timing (it reads a memory image), the other registers and resets.
 
 ``model/gen_cases.py`` writes the test cases under ``tests/cases/``, each with the buffer and list images, the descriptors in offer order, the expected beats and a summary.
 ``model/check_cases.py`` runs the model again on every committed case and fails on any difference.
@@ -632,8 +635,9 @@ Testbench
 ---------
 
 The self-checking testbench is written from this specification and the interface document by an author other than the RTL's.
-It checks at the ports only, and internal properties are RTL assertions.
+It checks at the ports and at the chip enables of the macro models, and internal properties are RTL assertions.
 The gate-level runs start from random flop states, so a flop that misses its reset shows there.
+The bench takes the stepping as ``+revision=base`` (the default) or ``+revision=b1``, and the B1 bench runs every run below with ``+revision=b1``, together with ``trunc_status``.
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +667,8 @@ The gate-level runs start from random flop states, so a flop that misses its res
      - Core reset pulse swept across the acknowledge window in steps of about 0.2 ns.
    * - ``s2_seventeen``
      - Word-aligned 17-byte SDUs with the encoder stalled and released.
+   * - ``trunc_status``
+     - STATUS.TRUNC of the B1 stepping: set by a truncation on each lane, kept by writes of 0, cleared by a write of 1, and set by a truncation in the cycle of the clearing write. In base the bit must read 0.
 
 Random-grant workload
 ---------------------

@@ -6,7 +6,7 @@ B1_PATCH := eco/b1.patch
 
 # Added bench runs for B1, separated by semicolons
 # (B1_BENCH_PLUSARGS_EXTRA='+test=name +seed=12; +test=other +seed=13').
-B1_BENCH_PLUSARGS_EXTRA ?=
+B1_BENCH_PLUSARGS_EXTRA ?= +test=trunc_status +seed=12
 
 .PHONY: b1-rtl b1-lint b1-patch-bad b1-inputs
 

@@ -12,6 +12,28 @@ LIST_ENTRIES = 512
 PADDING_LCID = 63
 BEAT_DIGITS = 40
 
+# lane flow control
+BUFFER_BEATS = 12
+STEP_DEPTH = 8
+
+# STATUS bits
+STATUS_DESC_ERR = 1 << 0
+STATUS_DMA_ERR = 1 << 1
+STATUS_TRUNC = 1 << 2
+
+
+@dataclass(frozen=True)
+class Revision:
+    name: str
+    credit_stop: int
+    status_bits: int
+
+
+REVISIONS = {
+    "base": Revision("base", credit_stop=2, status_bits=STATUS_DESC_ERR | STATUS_DMA_ERR),
+    "b1": Revision("b1", credit_stop=3, status_bits=STATUS_DESC_ERR | STATUS_DMA_ERR | STATUS_TRUNC),
+}
+
 
 @dataclass(frozen=True)
 class Descriptor:
@@ -146,6 +168,51 @@ def run(buffer, entries, descriptors):
     return [build_block(buffer, entries, d) for d in descriptors]
 
 
+# credits of one step, counted in output beats
+def step_credits(p0, p1):
+    return -(-p1 // WORD_BYTES) - -(-p0 // WORD_BYTES)
+
+
+def may_issue(revision, credits, outstanding):
+    return credits > revision.credit_stop and outstanding < STEP_DEPTH
+
+
+def credit_window(revision):
+    return BUFFER_BEATS - revision.credit_stop
+
+
+def beats_per_cycle(revision, round_trip):
+    return min(1.0, credit_window(revision) / round_trip)
+
+
+class Status:
+    """STATUS as the register port sees it, one core cycle per call of cycle()."""
+
+    def __init__(self, revision):
+        self.revision = revision
+        self.value = 0
+
+    # A set in the cycle of a clearing write wins.
+    def cycle(self, events=0, write=None):
+        read = self.value
+        cleared = self.value & ~write if write is not None else self.value
+        self.value = (cleared | events) & self.revision.status_bits
+        return read
+
+
+def status_events(block):
+    if block.data is None:
+        return STATUS_DESC_ERR
+    return STATUS_TRUNC if block.truncated else 0
+
+
+def status_after(revision, blocks):
+    status = Status(revision)
+    for block in blocks:
+        status.cycle(status_events(block))
+    return status.value
+
+
 def block_beats(block):
     count = (len(block.data) + WORD_BYTES - 1) // WORD_BYTES
     beats = []
@@ -199,7 +266,7 @@ def meta_lines(blocks):
 
 
 # hand-computed blocks
-def self_test():
+def self_test_blocks():
     buffer = bytearray(BUFFER_BYTES)
     buffer[0x100:0x103] = bytes([0xAA, 0xBB, 0xCC])
     for i in range(300):
@@ -291,6 +358,70 @@ def self_test():
     passed += good
     failures += not good
 
+    # check STATUS after the blocks in both revisions
+    blocks = [build_block(bytes(buffer), entries, d) for _, d, _, _ in cases]
+    for revision, wanted in (("base", STATUS_DESC_ERR), ("b1", STATUS_DESC_ERR | STATUS_TRUNC)):
+        good = status_after(REVISIONS[revision], blocks) == wanted
+        print(f"{'pass' if good else 'FAIL'}  STATUS after the blocks, {revision}")
+        passed += good
+        failures += not good
+    return passed, failures
+
+
+# hand-computed credits and STATUS cycles of one revision
+def self_test_revision(revision):
+    base = revision.name == "base"
+    checks = [
+        ("credit window", credit_window(revision), 10 if base else 9),
+        ("issue at 4 credits", may_issue(revision, 4, 0), True),
+        ("issue at 3 credits", may_issue(revision, 3, 0), base),
+        ("issue at 2 credits", may_issue(revision, 2, 0), False),
+        ("issue with 7 steps out", may_issue(revision, 12, STEP_DEPTH - 1), True),
+        ("issue with 8 steps out", may_issue(revision, 12, STEP_DEPTH), False),
+        ("step in one beat", step_credits(1, 16), 0),
+        ("step into a new beat", step_credits(16, 17), 1),
+        ("19 bytes from residue 15", step_credits(15, 34), 2),
+        ("subheader only at byte 0", step_credits(0, 2), 1),
+        ("beats per cycle, round trip 9", beats_per_cycle(revision, 9), 1.0),
+        ("beats per cycle, round trip 10", beats_per_cycle(revision, 10), 1.0 if base else 0.9),
+    ]
+
+    # drive STATUS cycle by cycle: (events, write) and the value read in that cycle
+    trunc = STATUS_TRUNC if not base else 0
+    steps = [
+        ((0, None), 0),
+        ((STATUS_TRUNC, None), 0),
+        ((0, None), trunc),
+        ((0, 0), trunc),
+        ((0, ~STATUS_TRUNC & 0xFFFFFFFF), trunc),
+        ((STATUS_DESC_ERR, STATUS_TRUNC), trunc),
+        ((STATUS_TRUNC, STATUS_TRUNC), STATUS_DESC_ERR),
+        ((0, None), STATUS_DESC_ERR | trunc),
+        ((STATUS_DMA_ERR, STATUS_DESC_ERR | STATUS_DMA_ERR), STATUS_DESC_ERR | trunc),
+        ((0, 0xFFFFFFFF), STATUS_DMA_ERR | trunc),
+        ((0, None), 0),
+    ]
+    status = Status(revision)
+    reads = [status.cycle(events, write) for (events, write), _ in steps]
+    checks.append(("STATUS set, kept, cleared and set in the clearing cycle", reads,
+                   [read for _, read in steps]))
+
+    failures = 0
+    for name, got, wanted in checks:
+        good = got == wanted
+        print(f"{'pass' if good else 'FAIL'}  {revision.name}: {name}")
+        if not good:
+            failures += 1
+            print(f"      expected {wanted}, model {got}")
+    return len(checks) - failures, failures
+
+
+def self_test(names):
+    passed, failures = self_test_blocks()
+    for name in names:
+        more_passed, more_failures = self_test_revision(REVISIONS[name])
+        passed += more_passed
+        failures += more_failures
     print(f"{passed} passed, {failures} failed")
     return failures == 0
 
@@ -298,10 +429,12 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Quetzal-MUX reference model")
     parser.add_argument("--self-test", action="store_true", help="run the hand-computed blocks")
+    parser.add_argument("--revision", choices=sorted(REVISIONS),
+                        help="stepping whose credits and STATUS are tested (default: every one)")
     args = parser.parse_args()
     if not args.self_test:
         parser.error("nothing to do; the model is used as a module or with --self-test")
-    return 0 if self_test() else 1
+    return 0 if self_test([args.revision] if args.revision else list(REVISIONS)) else 1
 
 
 if __name__ == "__main__":

@@ -10,6 +10,8 @@ module qmux_tb;
   localparam int BUFFER_WORDS = 2048;
   localparam int LIST_ENTRIES = 512;
   localparam int MAX_ERRORS = 12;
+  localparam int QUIET_CYCLES = 16;
+  localparam real MIN_LANE_BYTES_PER_CYCLE = 8.0;
   localparam logic [LANES-1:0] ALL_LANES = '1;
   localparam logic [31:0] ID_VALUE = {16'h514D, 8'h01, 8'(LANES)};
 
@@ -110,6 +112,8 @@ module qmux_tb;
 
   // read the run settings
   string test_name = "workload";
+  string revision = "base";
+  bit revision_b1 = 1'b0;
   string case_root = "tests/cases";
   int unsigned seed = 1;
   real period_ns = 0.943;
@@ -169,11 +173,13 @@ module qmux_tb;
 
   // run the clocks
   real cfg_edge_time = -1.0;
+  real core_edge_time = -1.0;
   longint core_cycle = 0;
 
   task automatic run_core_clock();
     forever begin
       #(period_ns / 2.0);
+      core_edge_time = $realtime;
       core_clk = 1'b1;
       #(period_ns / 2.0);
       core_clk = 1'b0;
@@ -258,6 +264,8 @@ module qmux_tb;
   longint last_eop_cycle = -1;
   int pdu_beats_in_traffic = 0;
   int list_beats_in_traffic = 0;
+  int pdu_beats_taken = 0;
+  int list_beats_taken = 0;
   bit list_beat_last = 1'b0;
 
   bit lane_open [LANES];
@@ -275,6 +283,14 @@ module qmux_tb;
   logic [31:0] expected_scratch = '0;
   bit expect_desc_error = 1'b0;
   bit expect_dma_error = 1'b0;
+
+  // STATUS.TRUNC must read 1 when trunc_status_set, and may when trunc_status_open or a truncated
+  // block is in flight. A block that was in flight during a clearing write only opens it.
+  bit trunc_status_set = 1'b0;
+  bit trunc_status_open = 1'b0;
+  int truncated_ends = 0;
+  int truncated_ends_at_clear = 0;
+  bit block_straddles_clear [int];
 
   // queue the stimulus
   logic [127:0] grant_queue [$];
@@ -299,6 +315,9 @@ module qmux_tb;
     grants_accepted = 0;
     expect_desc_error = 1'b0;
     expect_dma_error = 1'b0;
+    trunc_status_set = 1'b0;
+    trunc_status_open = 1'b0;
+    block_straddles_clear.delete();
   endfunction
 
   // decode descriptors
@@ -505,6 +524,8 @@ module qmux_tb;
       if (dma_addr[10]) list_beats_in_traffic++;
       else pdu_beats_in_traffic++;
     end
+    if (!dma_addr[10]) pdu_beats_taken++;
+    else if (dma_addr[9:7] == 3'd0) list_beats_taken++;
     if (!dma_addr[10]) begin
       k = int'(dma_addr[9:0]);
       shadow_words[2 * k] = dma_data[127:0];
@@ -604,7 +625,16 @@ module qmux_tb;
       blocks_done[lane]++;
       total_blocks++;
       last_eop_cycle = core_cycle;
-      if (tag >= 0 && block_truncated[tag]) trunc_done[lane]++;
+      if (tag >= 0 && block_truncated[tag]) begin
+        trunc_done[lane]++;
+        truncated_ends++;
+        if (block_straddles_clear.exists(tag)) begin
+          trunc_status_open = 1'b1;
+          block_straddles_clear.delete(tag);
+        end else begin
+          trunc_status_set = 1'b1;
+        end
+      end
     end
   endfunction
 
@@ -627,6 +657,54 @@ module qmux_tb;
       if (core_staged && !core_in_reset) enter_core_reset();
     end
   end
+
+  // watch the macro chip enables
+  int unsigned pdu_enabled_last = 0;
+  int unsigned list_enabled_last = 0;
+  int quiet_cycles = 0;
+  int idle_edges_checked = 0;
+  int reset_edges_checked = 0;
+  int pdu_enabled_seen = 0;
+  int list_enabled_seen = 0;
+
+  // The macro models count at the edge, so read them a moment later. The bench's view of the reset
+  // before its own update tells whether the cycle that this edge ends was a reset cycle.
+  always @(posedge core_clk) begin
+    bit reset_cycle;
+    bit idle_cycle;
+    bit pdu_enabled;
+    bit list_enabled;
+    reset_cycle = core_in_reset;
+    idle_cycle = traffic_idle() && !core_in_reset && !core_staged && !core_sync;
+    #(core_input_delay_ns / 5.0);
+    pdu_enabled = fakeram_256x128_activity::enabled_edges != pdu_enabled_last;
+    list_enabled = fakeram_256x64_activity::enabled_edges != list_enabled_last;
+    pdu_enabled_last = fakeram_256x128_activity::enabled_edges;
+    list_enabled_last = fakeram_256x64_activity::enabled_edges;
+    if (checks_armed) begin
+      if (pdu_enabled) pdu_enabled_seen++;
+      if (list_enabled) list_enabled_seen++;
+      if (reset_cycle) begin
+        reset_edges_checked++;
+        if (pdu_enabled) fail("a PDU buffer macro is enabled in a cycle of core reset");
+        if (list_enabled) fail("a list macro is enabled in a cycle of core reset");
+      end
+      quiet_cycles = idle_cycle ? quiet_cycles + 1 : 0;
+      if (quiet_cycles > QUIET_CYCLES) begin
+        idle_edges_checked++;
+        if (pdu_enabled) fail($sformatf("a PDU buffer macro is enabled %0d cycles into an idle stretch", quiet_cycles));
+        if (list_enabled) fail($sformatf("a list macro is enabled %0d cycles into an idle stretch", quiet_cycles));
+      end
+    end
+  end
+
+  function automatic void check_enable_coverage();
+    progress($sformatf("chip enables checked low in %0d idle and %0d reset cycles", idle_edges_checked,
+                       reset_edges_checked));
+    if (idle_edges_checked == 0) fail("the chip-enable check found no idle stretch to judge");
+    if (pdu_beats_taken > 0 && pdu_enabled_seen == 0) fail("bench: the PDU buffer models never counted an access");
+    if (list_beats_taken > 0 && list_enabled_seen == 0) fail("bench: the list models never counted an access");
+  endfunction
 
   // watch the register port
   logic cfg_req_last = 1'b0;
@@ -810,10 +888,36 @@ module qmux_tb;
     if (!acknowledged) fail($sformatf("read of %02h was not acknowledged", address));
   endtask
 
+  // follow a write of 1 to STATUS.TRUNC
+  function automatic void mark_truncated_in_flight();
+    foreach (pending[i]) begin
+      if (block_truncated[int'(pending[i].tag)]) block_straddles_clear[int'(pending[i].tag)] = 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_open[lane] && lane_tag[lane] >= 0 && block_truncated[lane_tag[lane]]) begin
+        block_straddles_clear[lane_tag[lane]] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void trunc_clear_requested();
+    truncated_ends_at_clear = truncated_ends;
+    mark_truncated_in_flight();
+  endfunction
+
+  function automatic void trunc_clear_acknowledged();
+    trunc_status_set = 1'b0;
+    trunc_status_open = truncated_ends != truncated_ends_at_clear;
+    mark_truncated_in_flight();
+  endfunction
+
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
     logic [31:0] unused;
     bit acknowledged;
+    bit clears_trunc;
+    clears_trunc = address[7:2] == REG_STATUS[7:2] && value[2];
     if (address[7:2] == REG_CTRL[7:2]) lanes_allowed = lanes_allowed | value[LANES-1:0];
+    if (clears_trunc) trunc_clear_requested();
     cfg_transfer(1'b1, address, value, unused, acknowledged);
     if (!acknowledged) fail($sformatf("write of %02h was not acknowledged", address));
     case (address[7:2])
@@ -825,6 +929,7 @@ module qmux_tb;
       REG_STATUS[7:2]: begin
         if (value[0]) expect_desc_error = 1'b0;
         if (value[1]) expect_dma_error = 1'b0;
+        if (clears_trunc) trunc_clear_acknowledged();
       end
       default: ;
     endcase
@@ -834,6 +939,26 @@ module qmux_tb;
     logic [31:0] value;
     reg_read(address, value);
     if (value != expected) fail($sformatf("%s (%02h) reads %08h, expected %08h", name, address, value, expected));
+  endtask
+
+  // Check DESC_ERR and DMA_ERR against errors, and TRUNC against the blocks seen. TRUNC reads 0 in base.
+  task automatic reg_expect_status(input logic [1:0] errors, input string name);
+    logic [31:0] value;
+    bit must_be_set;
+    bit may_be_set;
+    must_be_set = revision_b1 && trunc_status_set;
+    may_be_set = revision_b1 && (trunc_status_set || trunc_status_open || truncated_in_flight() > 0);
+    reg_read(REG_STATUS, value);
+    may_be_set |= revision_b1 && (trunc_status_set || trunc_status_open || truncated_in_flight() > 0);
+    if (value[1:0] != errors || value[31:3] != '0) begin
+      fail($sformatf("%s (%02h) reads %08h, expected %08h with bit 2 %s", name, REG_STATUS, value, 32'(errors),
+                     must_be_set ? "set" : may_be_set ? "either" : "clear"));
+    end else if (value[2] && !may_be_set) begin
+      fail($sformatf("%s (%02h) reads %08h: TRUNC is set %s", name, REG_STATUS, value,
+                     revision_b1 ? "with no truncated block since it was cleared" : "in the base revision"));
+    end else if (!value[2] && must_be_set) begin
+      fail($sformatf("%s (%02h) reads %08h: TRUNC is clear after a truncated block", name, REG_STATUS, value));
+    end
   endtask
 
   function automatic int truncated_in_flight();
@@ -901,7 +1026,7 @@ module qmux_tb;
     progress("checking every register");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CTRL, expected_ctrl, "CTRL");
-    reg_expect(REG_STATUS, {30'd0, expect_dma_error, expect_desc_error}, "STATUS");
+    reg_expect_status({expect_dma_error, expect_desc_error}, "STATUS");
     reg_expect(REG_LANE_BUSY, '0, "LANE_BUSY");
     reg_expect(REG_GRANTS, 32'(grants_accepted), "GRANTS");
     reg_expect(REG_SCRATCH, expected_scratch, "SCRATCH");
@@ -1127,6 +1252,10 @@ module qmux_tb;
     $display("FIGURE bytes_per_cycle %0.3f", real'(bytes_done) / cycles);
     $display("FIGURE cycles %0d", last_eop_cycle - first_grant_cycle);
     progress($sformatf("%0d blocks, %0d bytes", total_blocks, bytes_done));
+    if (real'(bytes_done) / cycles / LANES < MIN_LANE_BYTES_PER_CYCLE) begin
+      fail($sformatf("%0.3f bytes per cycle per lane, below the specification's %0.1f",
+                     real'(bytes_done) / cycles / LANES, MIN_LANE_BYTES_PER_CYCLE));
+    end
     check_registers_idle();
   endtask
 
@@ -1319,7 +1448,7 @@ module qmux_tb;
     wait_idle(15000.0);
     check_registers_idle();
     reg_write(REG_STATUS, 32'h2);
-    reg_expect(REG_STATUS, '0, "STATUS after clearing DMA_ERR");
+    reg_expect_status(2'b00, "STATUS after clearing DMA_ERR");
   endtask
 
   task automatic run_truncation();
@@ -1330,7 +1459,7 @@ module qmux_tb;
     if (total_blocks != case_grant_count - int'(case_meta[2])) fail("bench: blocks missing");
     check_registers_idle();
     reg_write(REG_STATUS, 32'h1);
-    reg_expect(REG_STATUS, '0, "STATUS after clearing DESC_ERR");
+    reg_expect_status(2'b00, "STATUS after clearing DESC_ERR");
   endtask
 
   // check where a single grant goes
@@ -1352,7 +1481,7 @@ module qmux_tb;
     // read the reset values
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CTRL, 32'(ALL_LANES), "CTRL reset value");
-    reg_expect(REG_STATUS, '0, "STATUS reset value");
+    reg_expect_status(2'b00, "STATUS reset value");
     reg_expect(REG_LANE_BUSY, '0, "LANE_BUSY reset value");
     reg_expect(REG_GRANTS, '0, "GRANTS reset value");
     reg_expect(REG_SCRATCH, '0, "SCRATCH reset value");
@@ -1408,16 +1537,16 @@ module qmux_tb;
     grant_queue.push_back(make_descriptor(16'hE002, 0, 100, 500, 13, 0));
     dma_queue.push_back({1'b1, 3'b010, 7'(int'(case_grants[0][46:38]) / 4), random_data()});
     wait_idle(5000.0);
-    reg_expect(REG_STATUS, 32'h3, "STATUS after errors");
+    reg_expect_status(2'b11, "STATUS after errors");
     reg_write(REG_STATUS, 32'hFFFF_FFFC);
-    reg_expect(REG_STATUS, 32'h3, "STATUS after writing zeros to its bits");
+    reg_expect_status(2'b11, "STATUS after writing zeros to its bits");
     reg_write(REG_STATUS, 32'h2);
-    reg_expect(REG_STATUS, 32'h1, "STATUS after clearing DMA_ERR");
+    reg_expect_status(2'b01, "STATUS after clearing DMA_ERR");
     reg_write(REG_STATUS, 32'h1);
-    reg_expect(REG_STATUS, 32'h0, "STATUS after clearing DESC_ERR");
+    reg_expect_status(2'b00, "STATUS after clearing DESC_ERR");
     grant_queue.push_back(make_descriptor(16'hE003, 0, 0, 7, 0, 0));
     wait_idle(5000.0);
-    reg_expect(REG_STATUS, 32'h1, "STATUS after another error descriptor");
+    reg_expect_status(2'b01, "STATUS after another error descriptor");
     reg_write(REG_STATUS, 32'h1);
 
     // show that the dropped list beat wrote nothing
@@ -1532,7 +1661,7 @@ module qmux_tb;
 
       // check reset values, then traffic again
       reg_expect(REG_SCRATCH, '0, "SCRATCH after core reset");
-      reg_expect(REG_STATUS, '0, "STATUS after core reset");
+      reg_expect_status(2'b00, "STATUS after core reset");
       reg_expect_counter(REG_GRANTS, "GRANTS after core reset");
       for (int lane = 0; lane < LANES; lane++) begin
         reg_expect_counter(REG_BLOCKS + 8'(4 * lane), $sformatf("BLOCKS_%0d after core reset", lane));
@@ -1711,7 +1840,7 @@ module qmux_tb;
     #(cfg_input_delay_ns);
     cfg_req = 1'b0;
     @(posedge cfg_clk);
-    reg_expect(REG_STATUS, 32'h2, "STATUS after a clear held across cfg reset");
+    reg_expect_status(2'b10, "STATUS after a clear held across cfg reset");
     reg_write(REG_STATUS, 32'h2);
 
     // check that the core side ran on
@@ -1852,10 +1981,230 @@ module qmux_tb;
     run_stalled_case("s2_seventeen");
   endtask
 
+  // STATUS.TRUNC of the B1 stepping
+  localparam int SWEEP_TRIALS = 34;
+  localparam real SWEEP_FIRST_LAG = -9.0;
+  localparam real SWEEP_STEP = 0.3;
+  localparam real SWEEP_TOLERANCE = 0.05;
+
+  function automatic int entry_size(int index);
+    logic [63:0] entry;
+    entry = shadow_list[index];
+    if (entry[40]) return 1 + int'(entry[30:16]);
+    return (entry[30:16] < 15'd256 ? 2 : 3) + int'(entry[30:16]);
+  endfunction
+
+  // Find a short entry followed by one that cannot fit in a single spare byte.
+  function automatic int find_overflow_pair(int start);
+    for (int index = start; index < LIST_ENTRIES - 1; index++) begin
+      if (entry_size(index) <= 200 && entry_size(index + 1) >= 2) return index;
+    end
+    fail($sformatf("bench: no list entry from %0d on suits a truncated grant", start));
+    return 0;
+  endfunction
+
+  function automatic logic [127:0] overflow_descriptor(int user, int pointer);
+    return make_descriptor(user, 15, entry_size(pointer) + 1, pointer, 2, 7);
+  endfunction
+
+  // Each trial offers a one-byte truncated grant to idle lanes and writes 1 to TRUNC from a cfg_clk edge
+  // that lags the grant's accepting core_clk edge by 0.3 of a core_clk period more than in the last
+  // trial. The cycle of the write is then never more than one later than in the last trial, so the
+  // last trial that sees the truncation after the write has it in the cycle of the write.
+  task automatic run_trunc_clear_sweep();
+    logic [127:0] desc;
+    logic [31:0] old_status;
+    logic [31:0] new_status;
+    bit acknowledged;
+    real target_ns;
+    real candidate;
+    real cycles;
+    real write_edge;
+    real accept_edge;
+    real lag_ns [SWEEP_TRIALS];
+    bit earlier [SWEEP_TRIALS];
+    longint accept_cycle;
+    longint latency;
+    longint first_latency;
+    int pointer;
+    int last_after;
+    int changes;
+    string outcomes;
+    pointer = find_overflow_pair(100) + 1;
+    reg_write(REG_CTRL, 32'(ALL_LANES));
+    outcomes = "";
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      desc = make_descriptor(32'hF400 + trial, 15, 1, pointer, 1, 7);
+      add_block(desc);
+      reg_write(REG_STATUS, 32'h4);
+
+      // find a cfg_clk edge that lags a core_clk edge by the trial's target
+      target_ns = (SWEEP_FIRST_LAG + SWEEP_STEP * trial) * period_ns;
+      write_edge = -1.0;
+      accept_edge = -1.0;
+      for (int n = 2; n < 400 && write_edge < 0.0; n++) begin
+        candidate = cfg_edge_time + n * cfg_period_ns;
+        cycles = (candidate - target_ns - core_edge_time) / period_ns;
+        if (candidate - $realtime > 5.0 && cycles - $floor(cycles + 0.5) <= SWEEP_TOLERANCE
+            && $floor(cycles + 0.5) - cycles <= SWEEP_TOLERANCE) begin
+          write_edge = candidate;
+          accept_edge = core_edge_time + $floor(cycles + 0.5) * period_ns;
+        end
+      end
+      if (write_edge < 0.0) begin
+        fail($sformatf("bench: no cfg_clk edge for sweep trial %0d", trial));
+        break;
+      end
+      lag_ns[trial] = write_edge - accept_edge;
+
+      // offer the grant and the write
+      fork
+        begin
+          #(accept_edge - period_ns + core_input_delay_ns / 2.0 - $realtime);
+          grant_queue.push_back(desc);
+          #(period_ns);
+          accept_cycle = core_cycle;
+          if (grant_queue.size() != 0) fail($sformatf("bench: sweep grant %0d was not taken at its edge", trial));
+        end
+        begin
+          #(write_edge - 1.0 - $realtime);
+          @(posedge cfg_clk);
+          trunc_clear_requested();
+          cfg_transfer(1'b1, REG_STATUS, 32'h4, old_status, acknowledged);
+          trunc_clear_acknowledged();
+          if (cfg_request_time - write_edge > 0.001 || write_edge - cfg_request_time > 0.001) begin
+            fail("bench: the sweep write missed its cfg_clk edge");
+          end
+        end
+      join
+      wait_idle(5000.0);
+      reg_read(REG_STATUS, new_status);
+
+      // The argument above needs the truncation at a fixed distance from the grant, so its block must be too.
+      latency = last_eop_cycle - accept_cycle;
+      if (trial == 0) first_latency = latency;
+      else if (latency != first_latency) begin
+        fail($sformatf("bench: sweep block %0d ended %0d cycles after its grant, block 0 after %0d", trial, latency,
+                       first_latency));
+      end
+
+      // judge the trial
+      if (!acknowledged) fail($sformatf("sweep write %0d was not acknowledged", trial));
+      if ({old_status[31:3], old_status[1:0]} != '0 || {new_status[31:3], new_status[1:0]} != '0) begin
+        fail($sformatf("sweep trial %0d: STATUS read %08h before the write and %08h after it", trial, old_status,
+                       new_status));
+      end
+      if (!revision_b1) begin
+        if (old_status[2] || new_status[2]) fail($sformatf("sweep trial %0d: TRUNC set in the base revision", trial));
+      end else if (!old_status[2] && !new_status[2]) begin
+        fail($sformatf("sweep trial %0d, write %0.3f ns after the grant: a truncation in or after its cycle was lost",
+                       trial, lag_ns[trial]));
+      end else if (old_status[2] && new_status[2]) begin
+        fail($sformatf("sweep trial %0d: the write of 1 did not clear TRUNC", trial));
+      end
+      earlier[trial] = old_status[2];
+      outcomes = {outcomes, old_status[2] ? "1" : "0"};
+    end
+    reg_write(REG_STATUS, 32'h4);
+    progress($sformatf("TRUNC before each sweep write, writes %0.1f to %0.1f ns after their grants: %s", lag_ns[0],
+                       lag_ns[SWEEP_TRIALS - 1], outcomes));
+
+    // The truncation must move from after the write to before it once, within one core_clk period.
+    if (revision_b1) begin
+      changes = 0;
+      last_after = -1;
+      for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+        if (trial > 0 && earlier[trial] != earlier[trial - 1]) changes++;
+        if (!earlier[trial]) last_after = trial;
+      end
+      if (changes != 1 || earlier[0] || !earlier[SWEEP_TRIALS - 1]) begin
+        fail("the sweep did not move the truncation from after the clearing write to before it exactly once");
+      end else if (lag_ns[last_after + 1] - lag_ns[last_after] >= period_ns) begin
+        fail("bench: the sweep trials around the change lie a core_clk period or more apart");
+      end else begin
+        progress($sformatf("trial %0d (write %0.3f ns after the grant) truncates in the cycle of the write", last_after,
+                           lag_ns[last_after]));
+      end
+    end
+  endtask
+
+  task automatic run_trunc_status();
+    logic [127:0] desc;
+    int pointer;
+    longint start;
+    load_case("small");
+    load_images();
+    set_ready(100);
+    reg_expect(REG_STATUS, '0, "STATUS reset value");
+
+    // end blocks without truncation
+    progress("blocks with exact fit and padding");
+    pointer = find_overflow_pair(0);
+    desc = make_descriptor(32'hF3E0, 15, 40, 0, 0, 7);
+    add_block(desc);
+    grant_queue.push_back(desc);
+    desc = make_descriptor(32'hF3E1, 15, entry_size(pointer), pointer, 1, 7);
+    add_block(desc);
+    grant_queue.push_back(desc);
+    desc = make_descriptor(32'hF3E2, 15, entry_size(pointer) + 5, pointer, 1, 7);
+    add_block(desc);
+    grant_queue.push_back(desc);
+    wait_idle(15000.0);
+    reg_expect(REG_STATUS, '0, "STATUS after blocks without truncation");
+
+    // set by a truncation on each lane, kept by writes of 0 and cleared by a write of 1
+    for (int lane = 0; lane < LANES; lane++) begin
+      progress($sformatf("truncation on lane %0d", lane));
+      reg_write(REG_CTRL, 32'(1 << lane));
+      desc = overflow_descriptor(32'hF200 + lane, find_overflow_pair(40 * lane));
+      add_block(desc);
+      expect_single_grant_lane(desc, lane, $sformatf("truncated grant for lane %0d", lane));
+      reg_expect(REG_STATUS, revision_b1 ? 32'h4 : 32'h0, $sformatf("STATUS after a truncation on lane %0d", lane));
+      reg_expect(REG_TRUNC + 8'(4 * lane), 32'(trunc_done[lane]), $sformatf("TRUNC_%0d", lane));
+      reg_write(REG_STATUS, 32'h0);
+      reg_expect(REG_STATUS, revision_b1 ? 32'h4 : 32'h0, "STATUS after a write of 0");
+      reg_write(REG_STATUS, 32'hFFFF_FFFB);
+      reg_expect(REG_STATUS, revision_b1 ? 32'h4 : 32'h0, "STATUS after writing 1 to every bit but TRUNC");
+      reg_write(REG_STATUS, 32'h4);
+      reg_expect(REG_STATUS, '0, "STATUS after a write of 1 to TRUNC");
+    end
+    reg_write(REG_CTRL, 32'(ALL_LANES));
+
+    // clear TRUNC beside DESC_ERR
+    progress("TRUNC beside DESC_ERR");
+    grant_queue.push_back(make_descriptor(32'hF3F0, 15, 0, 0, 1, 7));
+    desc = overflow_descriptor(32'hF3F1, pointer);
+    add_block(desc);
+    grant_queue.push_back(desc);
+    wait_idle(15000.0);
+    reg_expect(REG_STATUS, revision_b1 ? 32'h5 : 32'h1, "STATUS after an error descriptor and a truncation");
+    reg_write(REG_STATUS, 32'h4);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after clearing TRUNC alone");
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, '0, "STATUS after clearing DESC_ERR");
+
+    // offer truncated grants back to back to lane 0 alone
+    reg_write(REG_CTRL, 32'h1);
+    start = core_cycle;
+    for (int i = 0; i < 32; i++) begin
+      desc = make_descriptor(32'hF300 + i, 15, 1, pointer + 1, 1, 7);
+      add_block(desc);
+      grant_queue.push_back(desc);
+    end
+    wait_idle(15000.0);
+    progress($sformatf("lane 0 alone ended 32 truncated one-beat blocks in %0d cycles", last_eop_cycle - start));
+    reg_expect(REG_STATUS, revision_b1 ? 32'h4 : 32'h0, "STATUS after back-to-back truncations");
+
+    // truncate in the cycle of the clearing write
+    run_trunc_clear_sweep();
+    check_registers_idle();
+  endtask
+
   // start the run
   initial begin : main
     real cfg_phase;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
@@ -1866,11 +2215,14 @@ module qmux_tb;
     set_ready(100);
     clear_scoreboard();
     cfg_phase = random_range(1, 4999) * 0.001 + cfg_grid_offset_ns;
-    $display("qmux_tb: run %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.1f ns starting %0.3f ns late", test_name,
-             seed, period_ns, cfg_period_ns, cfg_phase);
+    $display("qmux_tb: run %s, revision %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.1f ns starting %0.3f ns late",
+             test_name, revision, seed, period_ns, cfg_period_ns, cfg_phase);
+    if (revision == "b1") revision_b1 = 1'b1;
+    else if (revision != "base") fail($sformatf("unknown revision %s (base or b1)", revision));
     case (test_name)
       "workload": watchdog_ns = 20000.0;
       "r5_bridge": watchdog_ns = 100000.0;
+      "trunc_status": watchdog_ns = 60000.0;
       default: watchdog_ns = 40000.0;
     endcase
 
@@ -1907,8 +2259,10 @@ module qmux_tb;
       "r2_adjacent": run_r2_adjacent();
       "r5_bridge": run_r5_bridge();
       "s2_seventeen": run_s2_seventeen();
+      "trunc_status": run_trunc_status();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    check_enable_coverage();
     completed = 1'b1;
     $finish;
   end
