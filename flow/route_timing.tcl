@@ -65,19 +65,17 @@ foreach corner {BC WC} {
   lassign [read_lead $corner] lead macro
   puts $summary [format "%s read registers up to %.1f ps after %s" $corner $lead $macro]
 }
-set scene [sta::find_scene BC]
-set macros [get_cells -filter "ref_name =~ fakeram*" *]
-puts $summary [format "BC macro input hold worst %.1f ps" \
-  [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay min -corner BC -to $macros] 0] slack]]]
-
-# hold and setup on the encoder ready paths
-foreach lane {0 1 2} {
-  set setup_path [lindex [find_timing_paths -path_delay max -corner WC -from [get_ports enc${lane}_ready]] 0]
-  set hold_path [lindex [find_timing_paths -path_delay min -corner BC -from [get_ports enc${lane}_ready]] 0]
-  puts $summary [format "enc%d_ready setup WC %.1f ps hold BC %.1f ps" $lane \
-    [sta::time_sta_ui [get_property $setup_path slack]] [sta::time_sta_ui [get_property $hold_path slack]]]
-}
 close $summary
+
+# setup and hold on the encoder ready paths
+set ready_report ${prefix}_ready.txt
+file delete -force $ready_report
+foreach lane {0 1 2} {
+  report_checks -path_delay max -corner WC -from [get_ports enc${lane}_ready] -format end >> $ready_report
+  report_checks -path_delay min -corner BC -from [get_ports enc${lane}_ready] -format end >> $ready_report
+}
+report_checks -path_delay max -corner WC -from [get_ports enc*_ready] -format full_clock_expanded -digits 1 \
+  >> $ready_report
 utl::info FLW 831 "summary in ${prefix}_summary.txt"
 
 # worst paths and macro hold
