@@ -5,10 +5,9 @@ set cfg_period 5000
 set port_share {grant 0.40 dma 0.45 encoder 0.65 register 0.50 scan 0.40}
 
 # Budget the encoder ready 25 ps late in the flow
-# The ready fans out to about 160 output register enables a lane. In run
-# r11 the flow's final report gave -1.0 ps as its worst setup slack, while
-# sign-off found these paths up to 18.6 ps short at SS on the extracted
-# layout. Hold keeps the specification's budget.
+# In run r11 the flow's final report gave -1.0 ps as its worst setup slack
+# on the ready paths, while sign-off found them up to 18.6 ps short at SS on
+# the extracted layout. Hold keeps the specification's budget.
 set ready_margin 25
 
 # Leave scan_en free, so that the flow repairs hold on the shift paths as well

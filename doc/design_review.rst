@@ -102,7 +102,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The output gate opens whenever the buffer holds a beat, and a load enable on the output register takes the ready (``rtl/qmux_packer.sv``).
      - Bench (all eleven runs) and the lane unit bench on the changed RTL. Setup at SS after the tree (run r11).
-     - open: the bench and the lane unit bench pass and the clock-gate enable no longer binds. The output registers' load enables met setup at SS at global route (+0.1 ps, run r11), but the sign-off run on the extracted layout finds 239 of them short by up to 18.6 ps at SS (one path carries a 102 ps hold delay cell on the ready input)
+     - open: the bench and the lane unit bench pass and the clock-gate enable no longer binds. The output registers' load enables met setup at SS at global route (+0.1 ps, run r11), but the sign-off run on the extracted layout finds 239 of them short by up to 18.6 ps at SS (one path carries a 102 ps hold delay cell on the ready input). The single output register was replaced by an output stage of two registers (L3)
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high
@@ -118,9 +118,9 @@ A case is covered when its tests pass, open while a test is missing or has not r
    * - L3
      - The encoder ready (S5) reaches about 160 output register enables a lane, and 239 of them missed setup by up to 18.6 ps at SS in sign-off (run r11), one through a 102 ps delay cell on ``enc2_ready``. The port budgets count from the register nearest the mean clock arrival, and the output registers' clock edges were 63 to 83 ps after that register's early edge at FF (run r13, after the tree, on-chip variation included), so the short path from ``enc2_ready`` to lane 2's valid register got the delay cell. Lanes 1 and 2 also had their output stages away from the middle of their pins.
      - medium
-     - The output stages sit beside their own strips with the pins (L1). The flow budgets the ready 25 ps later than the specification, so that its repair works toward about 20 ps of setup slack on these paths and will not take a large delay cell on them for hold. The RTL is unchanged.
-     - Run r14 at global route: setup and hold on the ready paths of each lane (at least 20 ps of setup slack wanted). Sign-off timing at SS and FF.
-     - open
+     - First the output stages were placed beside their own strips with the pins (L1), and the flow budgeted the ready 25 ps later than the specification. Run r14 left the ready paths about 11 ps short of the specification's budget at global route, so placement alone does not fix them. Each packer now has an output stage of two beat registers read in turn through a head select (``rtl/qmux_packer.sv``). The beat registers load from the buffer whenever their turn comes and they are empty, so the ready reaches only five flops a lane: the two valid bits, the head select, the beat pulse and the block-done flag.
+     - Bench, coverage and mutants on the changed RTL, the B1 bench, and the lane unit bench with new checks on the link (no bubble while ready, a stalled beat held, ready patterns, the credit rule, reset on a stalled beat), each seen failing on a planted fault. Run r15 at global route: setup and hold on the ready paths and on the encoder outputs (at least 20 ps of setup slack wanted). Sign-off timing at SS and FF.
+     - open: the bench (15 of 15), coverage and mutants pass on the changed RTL, with the bench figure unchanged at 14.06 bytes per cycle a lane
    * - L4
      - 46 pins missed the 320 ps slew limit at SS in sign-off (run r11), on the DMA input data, where one inverter drove each bit to the staging registers of all four bank pairs. The clock slew at TT reached 91 ps (limit 60) on 7 bank read registers, whose registers the packers had pulled 35 um and more away from their bank (run r13 register map).
      - medium
@@ -138,6 +138,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The rows are split at the banks' mean height, and a row without its five macros stops the flow. A trunk buffer stays only if the advance at FF stays at 75 ps or more, and an advance under 60 ps stops the flow. The DMA repeaters were split north and south instead of west and east, which would have stacked 256 buffers at each of two points in the central channel. Sizes, citations and the ready margin's wording were corrected, and the strip rule got a check on a bad input.
      - Run r14 (clock tree step log: rows, trunk buffers and advance). ``make floorplan-check-bad-pins``.
+     - open
+
+   * - FP2
+     - The output stage of two beat registers (L3) was reviewed against the requirements and the specification before its run, by a reviewer who had no part in it. Verdict: accept with changes. A cycle-by-cycle comparison of the new and the old packer (44 runs of 30,000 cycles, with ready patterns, resets and a walker model that runs its credits down to zero) found identical link outputs, beat pulses and block-done flags, the buffer and the register behind the head never above 12 beats, and the ready's logic cone ending in the five flops named in L3.
+     - medium
+     - The specification claimed a figure of run r14 that had no record and a slack that no run had measured, and the integration notes, the flow's ready margin and this table still described the single register. The new path from the head select through a 2:1 select to the 158 link outputs of each lane is not derived, and the change adds about 158 flops and 158 select bits a lane (about 0.5 points of utilization, an estimate). The documents were corrected, and r14 is recorded.
+     - Run r15 at global route: the encoder output paths and utilization with spares.
      - open
 
 Two points were noted without a fault.

@@ -52,7 +52,8 @@ Encoder repeater channel
 
 The encoder sits across the die behind a repeater channel, and the top does not retime it.
 The 65% budget leaves 330 ps inside the block on each encoder port.
-To keep within it, each lane's output register lies within about 20 um of its east pins, and ``encN_ready`` drives only that register's load enable and the read side of the lane's output buffer.
+To keep within it, each lane's output stage lies within about 20 um of its east pins, and ``encN_ready`` reaches only the stage's two valid bits, its head select, the beat pulse and the block-done flag.
+The link's data, sop, eop, bytes and tag leave through a 2:1 select behind the stage's two beat registers, and ``encN_valid`` through the same select and the port reset.
 The pins are in lane order from north to south, lanes 0 and 1 on the north part of the east edge and lane 2 on the south part.
 
 An extra register stage in the channel is not allowed in the base design.

@@ -62,8 +62,9 @@ Encoder links
 -------------
 
 Each lane drives its own encoder link.
-The packer's output buffer feeds an output register at the east pins.
-``encN_ready`` reaches only the load enable of that register and the read side of the buffer, because it arrives late in the cycle.
+The packer's output buffer feeds an output stage of two beat registers at the lane's pins, which the link reads in turn through a head select.
+The beat registers are loaded from the buffer in turn, each when it is empty, so a load never waits for the encoder.
+``encN_ready`` arrives late in the cycle, so it reaches only the stage's two valid bits, its head select, the beat pulse and the block-done flag, and no load enable or clock gate.
 
 DMA
 ---
@@ -200,7 +201,8 @@ Credits
 Credits count output beats, not words read.
 The walker tracks the output byte position p of the block, which it knows because it sizes every subheader and decides truncation.
 A step that moves p from p0 to p1 takes ceil(p1/16) - ceil(p0/16) credits (0, 1 or 2), so subheaders, payload, padding and the final partial beat are all counted.
-The count starts at ``BUFFER_BEATS`` (12), and each beat that leaves the output buffer returns one credit.
+The count starts at ``BUFFER_BEATS`` (12), and each beat that moves to the head of the output stage returns one credit.
+The beat register behind the head therefore counts as buffer space, and the buffer and that register together never hold more than ``BUFFER_BEATS`` beats.
 
 Steps are bounded apart from credits.
 The walker counts its outstanding steps (one more for each step issued, one less for each step pulse) against ``STEP_DEPTH`` (8), the depth of the packer's step and word queues.
@@ -373,7 +375,7 @@ It is set from the synthesized area at 155.52 x 311.04 um (section Sizes and mar
    * - West edge
      - Grant and DMA intake registers at their pins.
    * - East edge
-     - Encoder pins in lane order, lane 0 northmost, each lane beside its own strip (lanes 0 and 1 beside the north strip, lane 2 beside the south strip), with each lane's output register at its pins.
+     - Encoder pins in lane order, lane 0 northmost, each lane beside its own strip (lanes 0 and 1 beside the north strip, lane 2 beside the south strip), with each lane's output stage at its pins.
 
 The strips share the height that the bank field leaves (about 114 um) by the lanes they hold, so the north strip gets two thirds of it.
 The plan for four lanes split it evenly, and with three lanes the south strip held almost no cells while lane 2's packer, lane 1's packer and the crossbar crowded the pair channels and the east column of the bank field (runs r08 to r13, register map of run r13).
@@ -506,15 +508,16 @@ With clock-to-output, the 8:1 select, setup and 28 ps of uncertainty, the path u
 Encoder ready
 -------------
 
-The ready of each encoder link arrives at 65% of the period, 613 ps after the mean register clock, and reaches about 160 output register load enables through a buffer tree, a select and the register's setup, with 28 ps of uncertainty.
-That leaves about 300 ps at SS, of which the tree and the select took about 160 to 200 ps in run r11.
-In that run the flow's last report gave -1.0 ps as its worst setup slack, while sign-off found these paths up to 18.6 ps short on the extracted layout, so the flow budgets the ready 25 ps later than the specification and its repair works toward about 20 ps of setup slack on them.
-Hold on the ready keeps the specification's budget in the flow.
+The ready of each encoder link arrives at 65% of the period, 613 ps after the mean register clock, which leaves about 300 ps at SS for the logic behind it, its setup and 28 ps of uncertainty.
+With a single output register, the ready reached about 160 load enables through a buffer tree and a select, which took 160 to 200 ps.
+Sign-off found these paths up to 18.6 ps short on the extracted layout of run r11, and with each lane's register placed at its pins they were still 11 ps short at global route in run r14.
+In the output stage of two beat registers, the ready reaches five flops per lane through one or two gates, so these paths keep well over 100 ps of setup slack.
+The flow still budgets the ready 25 ps later than the specification, and hold on the ready keeps the specification's budget.
 
 Credit window and throughput
 ----------------------------
 
-The credit round trip is about nine cycles: four cycles from grant to the aligner's input, a cycle for the packer to take the step, two for the aligner and the buffer write, one to move the beat into the output register, and one for the registered beat pulse.
+The credit round trip is about nine cycles: four cycles from grant to the aligner's input, a cycle for the packer to take the step, two for the aligner and the buffer write, one to move the beat to the head of the output stage, and one for the registered beat pulse.
 It is ten cycles with a repeater stage in the crossbar path.
 The walker can commit ``BUFFER_BEATS`` - ``CREDIT_STOP`` beats ahead, ten in base and nine in B1.
 

@@ -132,10 +132,18 @@ module qmux_packer
   position_t                     buffer_read_q;
   logic                          buffer_empty;
   logic                          buffer_full;
-  logic                          load;
-  beat_t                         out_q;
-  logic                          out_clk;
-  logic                          out_valid_q;
+
+  // output stage
+  beat_t [1:0]                   out_entries;
+  logic [1:0]                    out_valid_q;
+  logic                          out_head_q;
+  logic                          out_write_q;
+  logic [1:0]                    fill;
+  logic                          head_valid;
+  logic                          behind_valid;
+  logic                          consume;
+  logic                          advance;
+  beat_t                         head_beat;
 
   // compute the queue states
   always_comb begin
@@ -382,62 +390,92 @@ module qmux_packer
   end
 
   // The encoder ready arrives late in the cycle, so it reaches only the
-  // output register's load enable, its valid bit and the buffer read
-  // position. It stays off the output register's clock gate: the gate is
-  // clocked ahead of the registers behind it by the depth of its own branch
-  // of the clock tree, so a ready through the gate's enable missed setup by
-  // 26 ps at SS after the tree (run r10). The gate opens whenever the buffer
-  // holds a beat, and the load enable selects between the next beat and the
-  // register's own value.
+  // output stage's head select and valid bits, the beat pulse and block_done.
+  // Each of the two beat registers is filled from the buffer while it is
+  // empty, so neither the buffer read position nor a clock gate's enable
+  // depends on the ready. Keep the ready off the gates: a gate is clocked
+  // ahead of the registers behind it by the depth of its own branch of the
+  // clock tree, and a ready through the enable of the earlier output gate
+  // missed setup by 26 ps at SS after the tree (run r10).
   always_comb begin
-    load = !buffer_empty && (!out_valid_q || enc_ready);
-  end
-
-  qmux_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (!buffer_empty),
-    .reset       (rst),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (rst) begin
-      out_q <= '0;
-    end else if (load) begin
-      out_q <= buffer_entries[buffer_read_q.index];
+    head_valid = out_valid_q[out_head_q];
+    behind_valid = out_valid_q[!out_head_q];
+    head_beat = out_entries[out_head_q];
+    for (int i = 0; i < 2; i++) begin
+      fill[i] = !buffer_empty && out_write_q == 1'(i) && !out_valid_q[i];
     end
+    consume = head_valid && enc_ready;
   end
 
+  // Return the credit when a beat moves up to the head, not when it leaves
+  // the buffer. The register behind the head then counts as buffer space, so
+  // the walker reads ahead exactly as far as with a single output register.
+  always_comb begin
+    advance = (!head_valid || enc_ready) && (behind_valid || !buffer_empty);
+  end
+
+  // load the beat registers
+  for (genvar i = 0; i < 2; i++) begin : g_out_entry
+    logic  entry_clk;
+    beat_t entry_q;
+
+    qmux_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill[i]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= buffer_entries[buffer_read_q.index];
+      end
+    end
+
+    assign out_entries[i] = entry_q;
+  end
+
+  // advance the buffer and the output stage
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_write_q <= '0;
       buffer_read_q <= '0;
-      out_valid_q <= 1'b0;
+      out_valid_q <= '0;
+      out_head_q <= 1'b0;
+      out_write_q <= 1'b0;
       beat_pulse <= 1'b0;
       block_done <= 1'b0;
     end else begin
       if (emit) begin
         buffer_write_q <= next_position(buffer_write_q, BUFFER_BEATS);
       end
-      if (load) begin
+      if (fill != '0) begin
         buffer_read_q <= next_position(buffer_read_q, BUFFER_BEATS);
+        out_write_q <= !out_write_q;
       end
-      out_valid_q <= load || (out_valid_q && !enc_ready);
-      beat_pulse <= load;
-      block_done <= out_valid_q && enc_ready && out_q.eop;
+      for (int i = 0; i < 2; i++) begin
+        out_valid_q[i] <= fill[i] || (out_valid_q[i] && !(consume && out_head_q == 1'(i)));
+      end
+      if (consume) begin
+        out_head_q <= !out_head_q;
+      end
+      beat_pulse <= advance;
+      block_done <= consume && head_beat.eop;
     end
   end
 
   // drive the encoder link
-  assign enc_valid = out_valid_q && !port_rst;
-  assign enc_data = out_q.data;
-  assign enc_sop = out_q.sop;
-  assign enc_eop = out_q.eop;
-  assign enc_bytes = out_q.bytes;
-  assign enc_tag = out_q.tag;
+  assign enc_valid = head_valid && !port_rst;
+  assign enc_data = head_beat.data;
+  assign enc_sop = head_beat.sop;
+  assign enc_eop = head_beat.eop;
+  assign enc_bytes = head_beat.bytes;
+  assign enc_tag = head_beat.tag;
 
-  assign busy = !step_empty || stage_valid_q || residue_count_q != '0 || !buffer_empty || out_valid_q;
+  assign busy = !step_empty || stage_valid_q || residue_count_q != '0 || !buffer_empty || out_valid_q != '0;
 
   // check the queues and the buffer
   assert property (@(posedge clk) disable iff (rst) !step_valid || !step_full)
@@ -446,5 +484,9 @@ module qmux_packer
     else $error("word queue overflow");
   assert property (@(posedge clk) disable iff (rst) !emit || !buffer_full)
     else $error("output buffer overflow");
+  assert property (@(posedge clk) disable iff (rst) head_valid || !behind_valid)
+    else $error("output stage holds a beat behind an empty head");
+  assert property (@(posedge clk) disable iff (rst) out_write_q == (out_head_q ^ out_valid_q[0] ^ out_valid_q[1]))
+    else $error("output stage write select out of step");
 
 endmodule

@@ -16,6 +16,7 @@ module lane_tb;
     KIND_LONG,
     KIND_CONTROL,
     KIND_ZERO,
+    KIND_STREAM,
     KIND_MIXED
   } kind_t;
 
@@ -23,8 +24,20 @@ module lane_tb;
     READY_ALWAYS,
     READY_RANDOM,
     READY_STALL_START,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_ALTERNATE,
+    READY_MID_STALL,
+    READY_DUTY
   } ready_mode_t;
+
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_DROP,
+    FAULT_FLIP,
+    FAULT_PULSE,
+    FAULT_STEP,
+    FAULT_STALE
+  } fault_t;
 
   typedef struct {
     int tbs;
@@ -168,6 +181,11 @@ module lane_tb;
   ready_mode_t ready_mode = READY_ALWAYS;
   int          corrupt = 0;
   int          reset_at = 0;
+  int          reset_on_stall = 0;
+  int          reset_cycles = 4;
+  int          duty = 50;
+  bit          bubble_check = 1'b0;
+  fault_t      fault = FAULT_NONE;
   int          expected_total = 0;
 
   // results
@@ -181,6 +199,20 @@ module lane_tb;
   int          last_beat_cycle = 0;
   int          idle_run = 0;
   int          stall_cycles = 0;
+  int          resets_on_stall = 0;
+  int          reported [string];
+
+  // count an error and print the first few of each kind
+  function automatic void flag(string kind, string message);
+    errors++;
+    if (!reported.exists(kind)) begin
+      reported[kind] = 0;
+    end
+    reported[kind]++;
+    if (reported[kind] <= 5) begin
+      $display("lane_tb: cycle %0d %s", cycle, message);
+    end
+  endfunction
 
   function automatic int random_below(int limit);
     return int'($urandom % limit);
@@ -213,6 +245,7 @@ module lane_tb;
       KIND_OFFSET12: return add_entry(16 * random_below(2048) + 12, 8, lcid, 1'b0);
       KIND_SEVENTEEN: return add_entry(16 * random_below(2048), 17, lcid, 1'b0);
       KIND_LONG: return add_entry(random_below(BUFFER_BYTES), 256 + random_below(1245), lcid, 1'b0);
+      KIND_STREAM: return add_entry(16 * random_below(2048), 16 * (16 + random_below(75)), lcid, 1'b0);
       KIND_CONTROL: begin
         if (random_below(2) == 0) begin
           return add_entry(random_below(BUFFER_BYTES), random_below(9), 33 + random_below(29), 1'b1);
@@ -394,6 +427,10 @@ module lane_tb;
         void'(add_entry(BUFFER_BYTES - 1, 1, 5, 1'b0));
         add_listed_grant(pointer, 3, 42 + 303 + 3 + 7);
       end
+      "stream": begin
+        bubble_check = 1'b1;
+        for (int g = 0; g < 6; g++) add_grant(KIND_STREAM, 1 + random_below(3), 0);
+      end
       "random": begin
         ready_mode = READY_RANDOM;
         bank_percent = 40;
@@ -459,23 +496,99 @@ module lane_tb;
   end
 
   // drive the encoder ready
+  int ready_beat = 0;
+  int ready_middle = 0;
+  int ready_hold = 0;
+
   always_ff @(posedge clk) begin
     case (ready_mode)
       READY_ALWAYS: enc_ready <= 1'b1;
       READY_RANDOM: enc_ready <= random_below(2) == 0;
       READY_STALL_START: enc_ready <= cycle > 600;
+      READY_ALTERNATE: enc_ready <= !enc_ready;
+      READY_DUTY: enc_ready <= random_below(100) < duty;
+      READY_MID_STALL: begin
+        if (ready_hold > 0) begin
+          ready_hold <= ready_hold - 1;
+          enc_ready <= 1'b0;
+        end else if (enc_valid && enc_ready && !enc_sop && !enc_eop && ready_beat == ready_middle) begin
+          ready_hold <= 49;
+          enc_ready <= 1'b0;
+        end else begin
+          enc_ready <= 1'b1;
+        end
+      end
       default: enc_ready <= (cycle / 50) % 2 == 1;
     endcase
+
+    // find the middle beat of each block for the mid-block stall
+    if (rst) begin
+      ready_beat <= 0;
+    end else if (enc_valid && enc_ready) begin
+      ready_beat <= enc_eop ? 0 : ready_beat + 1;
+      if (enc_sop) begin
+        ready_middle <= expected_sizes.size() == 0 ? 0 : (expected_sizes[0] + 15) / 32;
+      end
+    end
   end
 
-  // Check every beat against the expected stream, and check that a
-  // stalled beat holds.
+  // stalled beat as last sampled
   logic         held_valid = 1'b0;
   logic [127:0] held_data;
   logic [4:0]   held_bytes;
   logic         held_sop;
   logic         held_eop;
   logic [22:0]  held_tag;
+
+  // Give the checkers their own view of the link, the beat pulse and the
+  // steps, in which a planted fault can drop a beat, flip a bit of a
+  // stalled beat, drop every fourth beat pulse, drop a step or show a stale
+  // beat around a reset in mid-traffic. The fault counters are updated with
+  // nonblocking assignments so that every checker at an edge sees the same
+  // view.
+  logic         link_valid;
+  logic [127:0] link_data;
+  logic         link_pulse;
+  logic         link_step;
+  logic         rst_last = 1'b1;
+  logic         flip_done = 1'b0;
+  int           raw_beats = 0;
+  int           raw_pulses = 0;
+  int           raw_steps = 0;
+
+  always_comb begin
+    link_valid = enc_valid;
+    link_data = enc_data;
+    link_pulse = beat_pulse;
+    link_step = step_valid;
+    case (fault)
+      FAULT_DROP: if (enc_valid && enc_ready && raw_beats == 30) link_valid = 1'b0;
+      FAULT_FLIP: if (!flip_done && held_valid && enc_valid) link_data[0] = !enc_data[0];
+      FAULT_PULSE: if (beat_pulse && raw_pulses % 4 == 3) link_pulse = 1'b0;
+      FAULT_STEP: if (step_valid && raw_steps == 10) link_step = 1'b0;
+      FAULT_STALE: if (rst != rst_last && raw_beats > 0) link_valid = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    rst_last <= rst;
+    if (enc_valid && enc_ready) begin
+      raw_beats <= raw_beats + 1;
+    end
+    if (beat_pulse) begin
+      raw_pulses <= raw_pulses + 1;
+    end
+    if (step_valid) begin
+      raw_steps <= raw_steps + 1;
+    end
+    if (fault == FAULT_FLIP && held_valid && enc_valid) begin
+      flip_done <= 1'b1;
+    end
+  end
+
+  // Check every beat against the expected stream, and check that a
+  // stalled beat holds.
   int           block_offset = 0;
 
   always @(posedge clk) begin
@@ -490,18 +603,18 @@ module lane_tb;
       blocks_done++;
     end
 
-    if (held_valid && !rst && (!enc_valid || enc_data != held_data || enc_bytes != held_bytes || enc_sop != held_sop || enc_eop != held_eop || enc_tag != held_tag)) begin
+    if (held_valid && !rst && (!link_valid || link_data != held_data || enc_bytes != held_bytes || enc_sop != held_sop || enc_eop != held_eop || enc_tag != held_tag)) begin
       $display("lane_tb: cycle %0d stalled beat changed", cycle);
       errors++;
     end
-    held_valid <= enc_valid && !enc_ready;
-    held_data <= enc_data;
+    held_valid <= link_valid && !enc_ready;
+    held_data <= link_data;
     held_bytes <= enc_bytes;
     held_sop <= enc_sop;
     held_eop <= enc_eop;
     held_tag <= enc_tag;
 
-    if (enc_valid && enc_ready) begin
+    if (link_valid && enc_ready) begin
       check_beat();
     end
   end
@@ -530,13 +643,13 @@ module lane_tb;
     end
     for (int i = 0; i < 16; i++) begin
       if (i < beat_bytes) begin
-        if (enc_data[8*i +: 8] != expected_bytes[block_offset + i]) begin
+        if (link_data[8*i +: 8] != expected_bytes[block_offset + i]) begin
           if (errors < 20) begin
-            $display("lane_tb: cycle %0d block %0d byte %0d is %02h, expected %02h", cycle, blocks_seen, block_offset + i, enc_data[8*i +: 8], expected_bytes[block_offset + i]);
+            $display("lane_tb: cycle %0d block %0d byte %0d is %02h, expected %02h", cycle, blocks_seen, block_offset + i, link_data[8*i +: 8], expected_bytes[block_offset + i]);
           end
           errors++;
         end
-      end else if (enc_data[8*i +: 8] != 8'h00) begin
+      end else if (link_data[8*i +: 8] != 8'h00) begin
         $display("lane_tb: cycle %0d block %0d unused byte %0d not zero", cycle, blocks_seen, i);
         errors++;
       end
@@ -567,17 +680,134 @@ module lane_tb;
     end
   end
 
-  // Reset the lane in mid-traffic. Blocks dispatched before the reset are
-  // dropped, and the lane must come back clean for the grants after it.
+  // Count credits from the step port and the beat pulses. A step that moves
+  // the block position from p0 to p1 takes ceil(p1/16) - ceil(p0/16)
+  // credits, and each beat that reaches the head of the output stage
+  // returns one. The buffer is not visible at the ports, so beats taken and
+  // not yet returned stand in for the beats it and the register behind the
+  // head hold, which is an upper bound.
+  int   step_sizes [$];
+  int   position = 0;
+  int   credits_taken = 0;
+  int   link_beats = 0;
+  int   link_pulses = 0;
+  int   heads_before = 0;
+  int   held_most = 0;
+  int   lane_idle = 0;
+  logic link_quiet = 1'b0;
+  logic in_block = 1'b0;
+  int   bubbles = 0;
+  int   bubble_run = 0;
+  int   longest_bubble = 0;
+  int   block_beats = 0;
+  int   stall_run = 0;
+  int   pulse_lag = 0;
+
+  function automatic int beats_to(int bytes);
+    return (bytes + 15) / 16;
+  endfunction
+
+  always @(posedge clk) begin
+    int heads;
+    int pulses;
+    int next_position;
+    if (rst) begin
+      step_sizes.delete();
+      position = 0;
+      credits_taken = 0;
+      link_beats = 0;
+      link_pulses = 0;
+      heads_before = 0;
+      lane_idle = 0;
+      link_quiet = 1'b1;
+      in_block = 1'b0;
+      bubble_run = 0;
+      stall_run = 0;
+    end else begin
+      // check for a stale beat before the first dispatch after a reset
+      if (link_quiet && link_valid) begin
+        flag("stale", "stale beat after reset, before any dispatch");
+      end
+      if (dispatch) begin
+        link_quiet = 1'b0;
+      end
+
+      // take the credits of each step
+      if (link_step) begin
+        if (step_first) begin
+          position = 0;
+        end
+        next_position = position + int'(step_header_bytes) + int'(step_data_bytes);
+        credits_taken += beats_to(next_position) - beats_to(position);
+        position = next_position;
+        if (step_last) begin
+          if (step_sizes.size() == 0) begin
+            flag("steps", "last step with no block dispatched");
+          end else if (position != step_sizes.pop_front()) begin
+            flag("steps", $sformatf("last step ends the block at byte %0d, not at its size", position));
+          end
+        end
+      end
+
+      // check the returned credits against the link
+      heads = link_beats + int'(link_valid);
+      pulses = link_pulses + int'(link_pulse);
+      if (pulses > heads) begin
+        flag("pulse_ahead", $sformatf("beat pulse %0d ahead of the link, %0d beats at the head so far", pulses, heads));
+      end
+      if (pulses < heads_before) begin
+        flag("pulse_late", $sformatf("beat pulse late, %0d returned for %0d beats at the head a cycle ago", pulses, heads_before));
+      end
+      if (credits_taken - pulses > BUFFER_BEATS) begin
+        flag("held", $sformatf("lane holds %0d beats, above %0d (%0d credits taken, %0d returned)", credits_taken - pulses, BUFFER_BEATS, credits_taken, pulses));
+      end
+      held_most = credits_taken - pulses > held_most ? credits_taken - pulses : held_most;
+      pulse_lag += int'(pulses < heads);
+      heads_before = heads;
+      link_pulses = pulses;
+
+      // check for bubbles inside a block while the encoder is ready
+      if (bubble_check && in_block && enc_ready && !link_valid) begin
+        bubbles++;
+        bubble_run++;
+        longest_bubble = bubble_run > longest_bubble ? bubble_run : longest_bubble;
+        flag("bubble", $sformatf("bubble on the link at beat %0d of a block with the encoder ready", block_beats));
+      end
+      if (link_valid && enc_ready) begin
+        bubble_run = 0;
+        link_beats++;
+        block_beats = enc_sop ? 1 : block_beats + 1;
+        in_block = !enc_eop;
+      end
+
+      // track how long a mid-block beat has stalled
+      stall_run = enc_valid && !enc_ready && !enc_sop ? stall_run + 1 : 0;
+
+      // An idle lane must have returned every credit.
+      lane_idle = walker_busy || packer_busy ? 0 : lane_idle + 1;
+      if (lane_idle > 0 && (pulses != credits_taken || link_beats != credits_taken || link_valid)) begin
+        flag("idle", $sformatf("idle lane has returned %0d of %0d credits for %0d beats sent", pulses, credits_taken, link_beats));
+      end
+    end
+  end
+
+  // Reset the lane in mid-traffic, at a cycle or on a beat stalled in the
+  // middle of a block. Blocks dispatched before the reset are dropped, and
+  // the lane must come back clean for the grants after it.
   initial begin
     @(negedge clk);
-    if (reset_at > 0) begin
-      while (cycle < reset_at) begin
+    if (reset_at > 0 || reset_on_stall > 0) begin
+      while (reset_on_stall > 0 ? stall_run < reset_on_stall : cycle < reset_at) begin
         @(negedge clk);
       end
-      $display("lane_tb: cycle %0d reset asserted with %0d blocks in flight", cycle, expected_sizes.size());
+      if (reset_on_stall > 0) begin
+        resets_on_stall++;
+        $display("lane_tb: cycle %0d reset asserted on a beat stalled for %0d cycles, %0d blocks in flight", cycle, stall_run, expected_sizes.size());
+      end else begin
+        $display("lane_tb: cycle %0d reset asserted with %0d blocks in flight", cycle, expected_sizes.size());
+      end
       rst = 1'b1;
-      repeat (4) @(negedge clk);
+      repeat (reset_cycles) @(negedge clk);
       expected_bytes.delete();
       expected_sizes.delete();
       expected_tags.delete();
@@ -590,7 +820,7 @@ module lane_tb;
   end
 
   always @(posedge clk) begin
-    if (rst && enc_valid) begin
+    if (rst && link_valid) begin
       $display("lane_tb: cycle %0d encoder valid during reset", cycle);
       errors++;
     end
@@ -598,7 +828,8 @@ module lane_tb;
 
   // fill the buffer, then offer each grant when the lane is free
   initial begin
-    int mode;
+    int    mode;
+    string fault_name;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("corrupt=%d", corrupt));
@@ -614,6 +845,23 @@ module lane_tb;
       ready_mode = ready_mode_t'(mode);
     end
     void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("reset_on_stall=%d", reset_on_stall));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("duty=%d", duty));
+    if ($value$plusargs("fault=%s", fault_name)) begin
+      case (fault_name)
+        "drop": fault = FAULT_DROP;
+        "flip": fault = FAULT_FLIP;
+        "pulse": fault = FAULT_PULSE;
+        "step": fault = FAULT_STEP;
+        "stale": fault = FAULT_STALE;
+        default: begin
+          $error("unknown fault %s", fault_name);
+          $finish;
+        end
+      endcase
+      $display("lane_tb: planted fault %s in the checkers' view", fault_name);
+    end
     foreach (grants[i]) begin
       expected_total += grants[i].tbs;
     end
@@ -631,6 +879,7 @@ module lane_tb;
         @(negedge clk);
       end
       expect_block(grants[g]);
+      step_sizes.push_back(grants[g].tbs);
       if (corrupt != 0 && g == 0) begin
         expected_bytes[corrupt] = expected_bytes[corrupt] ^ 8'h01;
       end
@@ -663,6 +912,14 @@ module lane_tb;
     if (truncations != expected_truncations) begin
       $display("lane_tb: %0d truncation pulses, expected %0d", truncations, expected_truncations);
       errors++;
+    end
+    if (reset_on_stall > 0 && resets_on_stall == 0) begin
+      $display("lane_tb: no beat stalled for %0d cycles, so the lane was not reset", reset_on_stall);
+      errors++;
+    end
+    $display("lane_tb: %0d credits taken, %0d returned, at most %0d beats held, beat pulse a cycle behind the head in %0d cycles", credits_taken, link_pulses, held_most, pulse_lag);
+    if (bubble_check) begin
+      $display("lane_tb: %0d bubbles, longest gap between beats with the encoder ready %0d cycles", bubbles, longest_bubble + 1);
     end
     if (last_beat_cycle > first_beat_cycle) begin
       $display("lane_tb: %0d blocks, %0d bytes in %0d cycles (%0d stalled), %0.2f bytes per cycle", blocks_seen, bytes_seen, last_beat_cycle - first_beat_cycle + 1, stall_cycles, real'(bytes_seen) / real'(last_beat_cycle - first_beat_cycle + 1));
