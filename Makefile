@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/qmux.toml
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all test ci-checks lint model model-check model-check-bad docs-check floorplan-check-bad signoff clean
+.PHONY: all test ci-checks unit-benches lint model model-check model-check-bad docs-check floorplan-check-bad signoff clean
 
 all: gds
 
@@ -21,6 +21,8 @@ ci-checks:
 	$(MAKE) docs-check
 	@echo "ci: lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	@echo "ci: unit benches"
+	$(MAKE) unit-benches
 	@echo "ci: B1 bench, and the bench checks on planted faults"
 	$(MAKE) bench-b1 bench-b1-bad bench-ce-bad
 	@echo "ci: flow through global placement"
@@ -39,6 +41,13 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  --top-module qmux tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
 	  tb/models/ICGx1_ASAP7_75t_L.v $$($(PYTHON) -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
+# unit benches of the lane, the bank and list field and the control units,
+# each with its runs on planted faults
+unit-benches:
+	bash tb/unit/lane_run.sh
+	bash tb/unit/field_run.sh
+	bash tb/unit/ctrl_run.sh
 
 # reference model and committed cases
 model-check:

@@ -27,6 +27,7 @@ module ctrl_bridge_tb;
   logic [31:0] cfg_rdata;
 
   logic        core_rst;
+  logic [4:0]  port_rst;
   logic        bridge_core_rst;
   logic        bridge_cfg_rst;
   logic        reg_req;
@@ -42,6 +43,7 @@ module ctrl_bridge_tb;
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .core_rst(core_rst),
+    .port_rst(port_rst),
     .bridge_core_rst(bridge_core_rst),
     .bridge_cfg_rst(bridge_cfg_rst)
   );

@@ -28,6 +28,7 @@ module ctrl_grant_tb #(
   qmux_grant #(.LANES(LANES)) dut (
     .clk(clk),
     .rst(rst),
+    .port_rst(rst),
     .grant_valid(grant_valid),
     .grant_desc(grant_desc),
     .grant_ready(grant_ready),

@@ -2,6 +2,8 @@
 
 module ctrl_reset_tb;
 
+  localparam int PORTS = 5;
+
   int core_period = 943;
   int cfg_period = 5000;
 
@@ -10,15 +12,19 @@ module ctrl_reset_tb;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
   logic core_rst;
+  logic [PORTS-1:0] port_rst;
   logic bridge_core_rst;
   logic bridge_cfg_rst;
 
-  qmux_reset_sync dut (
+  qmux_reset_sync #(
+    .PORTS(PORTS)
+  ) dut (
     .core_clk(core_clk),
     .cfg_clk(cfg_clk),
     .core_rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .core_rst(core_rst),
+    .port_rst(port_rst),
     .bridge_core_rst(bridge_core_rst),
     .bridge_cfg_rst(bridge_cfg_rst)
   );
@@ -54,10 +60,10 @@ module ctrl_reset_tb;
     end
   endtask
 
-  // Model the pins two edges late. A pin never moves on an edge, so the
-  // second edge after a change is exactly defined. With the random
-  // synchronizer model (+jitter) the third edge is accepted as well.
-  logic [2:0] core_pin_delay = 3'b000;
+  // Model the pins two or three edges late. A pin never moves on an edge, so
+  // the edge after a change is exactly defined. With the random synchronizer
+  // model (+jitter) one edge later is accepted as well.
+  logic [3:0] core_pin_delay = 4'b0000;
   logic [2:0] cfg_pin_delay = 3'b000;
   bit         jitter = 1'b0;
   int         core_edges = 0;
@@ -67,13 +73,16 @@ module ctrl_reset_tb;
     jitter = $test$plusargs("jitter");
   end
 
-  // core reset follows its pin at the second edge
+  // core reset follows its pin at the third edge
   always @(posedge core_clk) begin
-    core_pin_delay = {core_pin_delay[1:0], core_rst_n};
+    core_pin_delay = {core_pin_delay[2:0], core_rst_n};
     core_edges++;
     #1;
-    if (core_edges > 3 && (!jitter || core_pin_delay[1] == core_pin_delay[2]) && core_rst !== !core_pin_delay[1]) begin
-      fail("core_rst not following core_rst_n at the second edge");
+    if (core_edges > 4 && (!jitter || core_pin_delay[2] == core_pin_delay[3]) && core_rst !== !core_pin_delay[2]) begin
+      fail("core_rst not following core_rst_n at the third edge");
+    end
+    if (core_edges > 3 && port_rst !== {PORTS{core_rst}}) begin
+      fail($sformatf("port_rst %b differs from core_rst %b", port_rst, core_rst));
     end
   end
 
@@ -144,7 +153,7 @@ module ctrl_reset_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     #(10 * cfg_period + 10 * core_period);
-    if (core_rst !== 1'b0 || bridge_core_rst !== 1'b0 || bridge_cfg_rst !== 1'b0) begin
+    if (core_rst !== 1'b0 || port_rst !== '0 || bridge_core_rst !== 1'b0 || bridge_cfg_rst !== 1'b0) begin
       fail("resets not released");
     end
 
@@ -169,7 +178,7 @@ module ctrl_reset_tb;
       if (cfg_reset_expected && core_half_resets == caught) begin
         fail("cfg reset did not reach the core half");
       end
-      if (core_rst) begin
+      if (core_rst || port_rst != '0) begin
         fail("cfg reset reached core_rst");
       end
     end

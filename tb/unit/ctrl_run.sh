@@ -24,7 +24,8 @@ for top in qmux_regs qmux_grant; do
   lint --top-module "$top" -GLANES=4
 done
 
-# build one bench with Verilator
+# Build one bench with Verilator. The models are compiled without
+# optimization, because a build takes far longer than its run.
 compile() {
   local name=$1
   local top=$2
@@ -32,6 +33,7 @@ compile() {
   shift 3
   echo "ctrl_run: building $name"
   verilator --binary --timing -j 2 --timescale 1ps/1ps --sched-zero-delay -Wno-WIDTH $parameters \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     --top-module "$top" -Mdir "$build/$name" -o "$name" \
     rtl/qmux_pkg.sv "$@" "tb/unit/$top.sv" > "$build/$name.log" 2>&1 \
     || { cat "$build/$name.log"; echo "ctrl_run: FAIL building $name"; exit 1; }
@@ -79,5 +81,27 @@ compile ctrl_bridge_jitter ctrl_bridge_tb "" tb/unit/ctrl_sync_jitter.sv rtl/qmu
 run ctrl_bridge_jitter +core_period=943 +cfg_period=5000 +core_phase=0 +cfg_phase=0 +jitter
 run ctrl_bridge_jitter +core_period=1130 +cfg_period=3700 +core_phase=91 +cfg_phase=1500 +jitter
 run ctrl_bridge_jitter +core_period=4100 +cfg_period=1010 +core_phase=700 +cfg_phase=13 +jitter
+
+# plant a core reset taken straight from its synchronizer, without the
+# registered copies, which the reset bench must catch
+bad="$build/bad_rtl"
+mkdir -p "$bad"
+perl -0pe 's/always_ff \@\(posedge core_clk\) begin\n    core_rst <= ~core_rst_n_sync;\n  end/assign core_rst = ~core_rst_n_sync;/' \
+  rtl/qmux_reset_sync.sv > "$bad/qmux_reset_sync.sv"
+if cmp -s rtl/qmux_reset_sync.sv "$bad/qmux_reset_sync.sv"; then
+  echo "ctrl_run: FAIL the fault was not planted"
+  exit 1
+fi
+compile ctrl_reset_bad ctrl_reset_tb "" rtl/qmux_sync.sv "$bad/qmux_reset_sync.sv"
+echo "ctrl_run: running ctrl_reset_bad, which must fail"
+log="$build/ctrl_reset_bad.run.log"
+if "$build/ctrl_reset_bad/ctrl_reset_bad" +core_period=943 +cfg_period=5000 > "$log" 2>&1 \
+  || grep -q "^ctrl_reset: PASS" "$log"; then
+  echo "ctrl_run: FAIL the run with the planted fault passed"
+  exit 1
+fi
+for pattern in "core_rst not following core_rst_n at the third edge" "port_rst .* differs from core_rst"; do
+  grep -m 1 "$pattern" "$log" || { echo "ctrl_run: FAIL the planted fault gave no '$pattern'"; exit 1; }
+done
 
 echo "ctrl_run: PASS"

@@ -62,6 +62,7 @@ module field_list_tb;
   qmux_dma u_dma (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (rst),
     .scan_en          (scan_en),
     .dma_valid        (dma_valid),
     .dma_addr         (dma_addr),

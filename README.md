@@ -67,16 +67,22 @@ signoff/pending and in doc/design_review.rst.
 
 ## RTL freeze
 
-The RTL (rtl/) is frozen at commit 63e64e9, the RTL of run r11. Its last
-change took the encoder's ready off the packer's output clock gate (design
-review S5). After the freeze an RTL change needs a reason from a report, a
-review case or a failing test, named in its commit message.
+The RTL (rtl/) was frozen at commit 63e64e9, the RTL of run r11. After the
+freeze an RTL change needs a reason from a report, a review case or a
+failing test, named in its commit message. One change has been made since:
+commit 5ce650c gives each packer an output stage of two beat registers, so
+that the encoder's ready reaches five flops a lane instead of about 160 load
+enables. Its reason is sign-off's report on run r11, where 239 of those
+paths missed setup at SS by up to 18.6 ps, and run r14, where placing the
+output registers at their pins left them about 11 ps short at global route
+(design review S5, L3 and FP2). The RTL is frozen again at 5ce650c, from
+run r15 on.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks, as `.ci/run` calls them: model and cases, documents, `signoff run signoff/qmux.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check, each own check also on a bad input |
+| `make test` | The CI checks, as `.ci/run` calls them: model and cases, documents, `signoff run signoff/qmux.toml --only lock,design,bench,coverage,mutants`, the unit benches (`make unit-benches`), the B1 bench, the flow through global placement, `signoff run --early` on the placed database and the floorplan check, each own check also on a bad input |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The Murphi models (outside CI; needs the Debian package rumur) |
 | `make cases` | Regenerates tests/cases/ from the reference model |
