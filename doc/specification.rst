@@ -64,7 +64,8 @@ Encoder links
 Each lane drives its own encoder link.
 The packer's output buffer feeds an output stage of two beat registers at the lane's pins, which the link reads in turn through a head select.
 The beat registers are loaded from the buffer in turn, each when it is empty, so a load never waits for the encoder.
-``encN_ready`` arrives late in the cycle, so it reaches only the stage's two valid bits, its head select, the beat pulse and the block-done flag, and no load enable or clock gate.
+``encN_ready`` arrives late in the cycle, so it reaches only the stage's two valid bits, the head select and its copies, the beat pulse and the block-done flag, and no load enable or clock gate.
+The head select is kept in eight copies, and each copy selects about 20 of the link's 158 output bits, so the select reaches the outputs without a buffer tree.
 
 DMA
 ---
@@ -407,6 +408,10 @@ Hung directly on the root, the branch was 113.5 ps ahead of the issue registers 
 The flow adds a trunk buffer only while the least advance at FF stays at or above 75 ps, and stops with an error if the advance is under 60 ps before the first one.
 The advance is set at FF because buffer delay roughly halves from SS to FF while the macros' typical-only 50 ps hold time does not.
 The path from issue register to macro keeps over 600 ps of slack at SS, and the read path gains the advance.
+
+Each bank's read gate hangs on its macro's clock buffer, so its read registers follow the macro by the gate's delay and the branch below it.
+On the register tree they followed their macro by up to 359 ps at SS and 243 ps at FF (run r15, global route), more than the macro's clock-to-output of about 196 ps with its early derate, so every read data bit needed delay cells for hold at both corners.
+The gate's enable comes straight from a register, which leaves it slack for the earlier edge.
 FF hold on the macro inputs is checked at the first clock tree run, and the pair channels keep room for one hold buffer per macro input (1,252 inputs, clocks excluded) until that check passes.
 
 Spare cells
@@ -511,7 +516,9 @@ Encoder ready
 The ready of each encoder link arrives at 65% of the period, 613 ps after the mean register clock, which leaves about 300 ps at SS for the logic behind it, its setup and 28 ps of uncertainty.
 With a single output register, the ready reached about 160 load enables through a buffer tree and a select, which took 160 to 200 ps.
 Sign-off found these paths up to 18.6 ps short on the extracted layout of run r11, and with each lane's register placed at its pins they were still 11 ps short at global route in run r14.
-In the output stage of two beat registers, the ready reaches five flops per lane through one or two gates, so these paths keep well over 100 ps of setup slack.
+In the output stage of two beat registers, the ready reaches the head select, its eight copies and four more flops per lane through one or two gates.
+The link's outputs leave through the 2:1 select, within the 330 ps that the port budget leaves inside the block.
+Driven by a single head select flop through a buffer tree, the select path took 284 ps from the launching clock at SS, which was 36 ps later than the budget's reference, and missed by 17.9 ps at global route (run r15).
 The flow still budgets the ready 25 ps later than the specification, and hold on the ready keeps the specification's budget.
 
 Credit window and throughput

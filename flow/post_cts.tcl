@@ -94,6 +94,32 @@ dict for {row pins} $rows {
 }
 utl::info FLW 821 "macro clock tree drives $count macro clock pins"
 
+# hang each bank's read gate on its macro's clock buffer
+# On the register tree, the read registers behind the gates were clocked up
+# to 359 ps after their macro at SS and 243 ps at FF (run r15, global
+# route), more than the macro's clock-to-output, so every read data bit took
+# delay cells for hold. On the macro's own buffer, the gate and the branch
+# below it follow the macro's clock. The gate's enable comes from a flop one
+# cycle ahead and has slack for the earlier edge.
+set read_gates 0
+foreach name $::qmux_macro_clocks {
+  if {![string match "*u_bank.u_sram.u_sram" $name]} {
+    continue
+  }
+  set gate [$block findInst [string map {u_sram.u_sram u_read_gate.gate} $name]]
+  if {$gate eq "NULL"} {
+    utl::error FLW 833 "no read gate found for $name"
+  }
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect [[[$block findInst $name] findITerm clk] getNet]
+  incr read_gates
+}
+if {$read_gates != 8} {
+  utl::error FLW 833 "$read_gates bank read gates moved to the macro clock branch, expected 8"
+}
+utl::info FLW 834 "moved $read_gates bank read gates to their macro clock buffers"
+
 # reorder the chains along the leaves of the tree
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

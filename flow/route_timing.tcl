@@ -76,6 +76,15 @@ foreach lane {0 1 2} {
 }
 report_checks -path_delay max -corner WC -from [get_ports enc*_ready] -format full_clock_expanded -digits 1 \
   >> $ready_report
+
+# setup and hold on the encoder outputs
+foreach lane {0 1 2} {
+  set outputs [get_ports "enc${lane}_valid enc${lane}_data* enc${lane}_sop enc${lane}_eop enc${lane}_bytes* enc${lane}_tag*"]
+  report_checks -path_delay max -corner WC -to $outputs -format end >> $ready_report
+  report_checks -path_delay min -corner BC -to $outputs -format end >> $ready_report
+}
+report_checks -path_delay max -corner WC -to [get_ports enc*] -format full_clock_expanded -digits 1 \
+  >> $ready_report
 utl::info FLW 831 "summary in ${prefix}_summary.txt"
 
 # worst paths and macro hold

@@ -143,7 +143,8 @@ module qmux_packer
   logic                          behind_valid;
   logic                          consume;
   logic                          advance;
-  beat_t                         head_beat;
+  logic                          head_eop;
+  beat_t                         link_beat;
 
   // compute the queue states
   always_comb begin
@@ -400,7 +401,7 @@ module qmux_packer
   always_comb begin
     head_valid = out_valid_q[out_head_q];
     behind_valid = out_valid_q[!out_head_q];
-    head_beat = out_entries[out_head_q];
+    head_eop = out_entries[out_head_q].eop;
     for (int i = 0; i < 2; i++) begin
       fill[i] = !buffer_empty && out_write_q == 1'(i) && !out_valid_q[i];
     end
@@ -463,17 +464,39 @@ module qmux_packer
         out_head_q <= !out_head_q;
       end
       beat_pulse <= advance;
-      block_done <= consume && head_beat.eop;
+      block_done <= consume && head_eop;
     end
+  end
+
+  // select the link's beat
+  // The head select is kept in copies, each beside the output bits that it
+  // selects, because a single flop reached all 158 selects of a lane through
+  // a buffer tree, and that path missed the link's output budget by 17.9 ps
+  // at SS at global route (run r15).
+  localparam int SELECT_COPIES = 8;
+
+  (* keep *) logic [SELECT_COPIES-1:0] out_select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_select_q <= '0;
+    end else if (consume) begin
+      out_select_q <= ~out_select_q;
+    end
+  end
+
+  for (genvar index = 0; index < $bits(beat_t); index++) begin : g_link_bit
+    localparam int COPY = index * SELECT_COPIES / $bits(beat_t);
+    assign link_beat[index] = out_select_q[COPY] ? out_entries[1][index] : out_entries[0][index];
   end
 
   // drive the encoder link
   assign enc_valid = head_valid && !port_rst;
-  assign enc_data = head_beat.data;
-  assign enc_sop = head_beat.sop;
-  assign enc_eop = head_beat.eop;
-  assign enc_bytes = head_beat.bytes;
-  assign enc_tag = head_beat.tag;
+  assign enc_data = link_beat.data;
+  assign enc_sop = link_beat.sop;
+  assign enc_eop = link_beat.eop;
+  assign enc_bytes = link_beat.bytes;
+  assign enc_tag = link_beat.tag;
 
   assign busy = !step_empty || stage_valid_q || residue_count_q != '0 || !buffer_empty || out_valid_q != '0;
 
@@ -488,5 +511,7 @@ module qmux_packer
     else $error("output stage holds a beat behind an empty head");
   assert property (@(posedge clk) disable iff (rst) out_write_q == (out_head_q ^ out_valid_q[0] ^ out_valid_q[1]))
     else $error("output stage write select out of step");
+  assert property (@(posedge clk) disable iff (rst) out_select_q == {SELECT_COPIES{out_head_q}})
+    else $error("head select copies out of step");
 
 endmodule
