@@ -148,6 +148,26 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 13 (router, after five passes)
      - 12,924 um2, 55.65%
+   * - `r14 <r14_strips.rst>`_
+     - 2026-12-21
+     - 20a0f8c
+     - global route
+     - -32.4 (global route)
+     - -8.49 (global route)
+     - -2.0 (global route, SS)
+     - 0 (global route)
+     - not routed
+     - 55.93%
+   * - `r15 <r15_output_stage.rst>`_
+     - 2026-12-21
+     - 5ce650c (RTL), 20a0f8c (flow)
+     - global route
+     - -17.9 (global route)
+     - -0.66 (global route)
+     - +2.9 (global route, FF)
+     - 0 (global route)
+     - not routed
+     - 56.47%
 
 Sign-off record
 ---------------
