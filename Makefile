@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/qmux.toml
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all test ci-checks unit-benches lint model model-check model-check-bad docs-check floorplan-check-bad signoff clean
+.PHONY: all test ci-checks unit-benches floorplan-check-bad-read lint model model-check model-check-bad docs-check floorplan-check-bad signoff clean
 
 all: gds
 
@@ -30,7 +30,7 @@ ci-checks:
 	@echo "ci: early sign-off on the placed database"
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/ci/early
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) floorplan-check floorplan-check-bad floorplan-check-bad-pins
+	$(MAKE) floorplan-check floorplan-check-bad floorplan-check-bad-pins floorplan-check-bad-read
 	$(MAKE) check-targets check-targets-bad CHECK_TARGETS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	@echo "ci: four-state reset check of the synthesized netlist"
 	$(MAKE) xcheck xcheck-bad
@@ -109,6 +109,15 @@ floorplan-check-bad-pins:
 	if openroad -python -exit scripts/check_floorplan.py --db build/ci/bad_pins.odb \
 	    --config flow/config.mk; then echo "floorplan-check-bad-pins: moved pins passed"; exit 1; fi
 	@echo "floorplan-check-bad-pins: the moved pins failed, as they must"
+
+# the floorplan check must fail with one read register moved off its column
+floorplan-check-bad-read:
+	mkdir -p build/ci
+	openroad -python -exit scripts/move_pins.py --db $(FLOW_RESULTS)/3_3_place_gp.odb --cells \
+	  --pattern 'g_bank[[]5[]].u_bank.read_data[[]7[]]*' --dy 40 --out build/ci/bad_read.odb
+	if openroad -python -exit scripts/check_floorplan.py --db build/ci/bad_read.odb \
+	    --config flow/config.mk; then echo "floorplan-check-bad-read: a moved read register passed"; exit 1; fi
+	@echo "floorplan-check-bad-read: the moved read register failed, as it must"
 
 clean:
 	rm -rf build/*

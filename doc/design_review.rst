@@ -118,7 +118,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
    * - L3
      - The encoder ready (S5) reaches about 160 output register enables a lane, and 239 of them missed setup by up to 18.6 ps at SS in sign-off (run r11), one through a 102 ps delay cell on ``enc2_ready``. The port budgets count from the register nearest the mean clock arrival, and the output registers' clock edges were 63 to 83 ps after that register's early edge at FF (run r13, after the tree, on-chip variation included), so the short path from ``enc2_ready`` to lane 2's valid register got the delay cell. Lanes 1 and 2 also had their output stages away from the middle of their pins.
      - medium
-     - First the output stages were placed beside their own strips with the pins (L1), and the flow budgeted the ready 25 ps later than the specification. Run r14 left the ready paths about 11 ps short of the specification's budget at global route, so placement alone does not fix them. Each packer now has an output stage of two beat registers read in turn through a head select (``rtl/qmux_packer.sv``). The beat registers load from the buffer whenever their turn comes and they are empty, so the ready reaches only five flops a lane: the two valid bits, the head select, the beat pulse and the block-done flag.
+     - First the output stages were placed beside their own strips with the pins (L1), and the flow budgeted the ready 25 ps later than the specification. Run r14 left the ready paths up to 7.4 ps short of the specification's budget at global route (32.4 ps with the flow's margin), so placement alone does not fix them. Each packer now has an output stage of two beat registers read in turn through a head select (``rtl/qmux_packer.sv``). The beat registers load from the buffer whenever their turn comes and they are empty, so the ready reaches only five flops a lane: the two valid bits, the head select, the beat pulse and the block-done flag.
      - Bench, coverage and mutants on the changed RTL, the B1 bench, and the lane unit bench with new checks on the link (no bubble while ready, a stalled beat held, ready patterns, the credit rule, reset on a stalled beat), each seen failing on a planted fault. Run r15 at global route: setup and hold on the ready paths and on the encoder outputs (at least 20 ps of setup slack wanted). Sign-off timing at SS and FF.
      - open: the bench (15 of 15), coverage and mutants pass on the changed RTL, with the bench figure unchanged at 14.06 bytes per cycle a lane
    * - L4

@@ -409,8 +409,11 @@ The flow adds a trunk buffer only while the least advance at FF stays at or abov
 The advance is set at FF because buffer delay roughly halves from SS to FF while the macros' typical-only 50 ps hold time does not.
 The path from issue register to macro keeps over 600 ps of slack at SS, and the read path gains the advance.
 
-Each bank's read gate hangs on its macro's clock buffer, so its read registers follow the macro by the gate's delay and the branch below it.
+Each bank's read registers stand in one column in the pair channel, beside the macro's read pins, and the placer holds them there.
+The bank's read gate hangs on the macro's clock buffer, sits in the middle of the column and drives the registers through one buffer per 32 registers.
+The read registers then follow the macro by the gate's delay and one buffer.
 On the register tree they followed their macro by up to 359 ps at SS and 243 ps at FF (run r15, global route), more than the macro's clock-to-output of about 196 ps with its early derate, so every read data bit needed delay cells for hold at both corners.
+Left to the placer, the registers of every bank, the south row's too, sat 140 to 240 um up the die beside the crossbar (run r16), and the tree builder gave each read gate's branch 32 or 33 buffers to balance it against the register tree.
 The gate's enable comes straight from a register, which leaves it slack for the earlier edge.
 FF hold on the macro inputs is checked at the first clock tree run, and the pair channels keep room for one hold buffer per macro input (1,252 inputs, clocks excluded) until that check passes.
 
@@ -515,7 +518,7 @@ Encoder ready
 
 The ready of each encoder link arrives at 65% of the period, 613 ps after the mean register clock, which leaves about 300 ps at SS for the logic behind it, its setup and 28 ps of uncertainty.
 With a single output register, the ready reached about 160 load enables through a buffer tree and a select, which took 160 to 200 ps.
-Sign-off found these paths up to 18.6 ps short on the extracted layout of run r11, and with each lane's register placed at its pins they were still 11 ps short at global route in run r14.
+Sign-off found these paths up to 18.6 ps short on the extracted layout of run r11, and with each lane's register placed at its pins they were still up to 7.4 ps short of it at global route in run r14.
 In the output stage of two beat registers, the ready reaches the head select, its eight copies and four more flops per lane through one or two gates.
 The link's outputs leave through the 2:1 select, within the 330 ps that the port budget leaves inside the block.
 Driven by a single head select flop through a buffer tree, the select path took 284 ps from the launching clock at SS, which was 36 ps later than the budget's reference, and missed by 17.9 ps at global route (run r15).
@@ -580,10 +583,66 @@ On a square grid of pitch g, no point is more than g from a grid point in Manhat
 IR drop
 -------
 
-The macros draw 8 x 6 mW + 2 x 3 mW = 54 mW at full rate, 77 mA at the 0.7 V typical supply.
-The limit of 2% per rail is 14 mV.
-One bank draws 8.6 mA, so if the macros are given half of the drop, the grid path from the M9 straps to the power pins of one bank may have at most about 0.8 ohm per rail.
-The standard-cell share follows from the power of the workload run, which gives the activity.
+The limit is 2% of the 0.7 V typical supply on each rail, which is 14 mV.
+The locked macro power is 6 mW for a bank and 3 mW for a list macro at full rate.
+Sign-off adds it to the power that Liberty gives each macro at the workload's activity, about 3.0 mW, so a bank draws 9.0 mW (12.8 mA) and a list macro 6.0 mW (8.5 mA).
+On the workload run the standard cells draw 26.8 mW, of which 7.3 mW is in the buffers of the clock tree, and the whole block draws 110.7 mW, or 158 mA on each rail.
+
+The figures of this section are an estimate from run r14's database after clock tree synthesis, with every supply pin connected.
+The power uses the activity of the workload run on that netlist (6 us, ``core_clk`` at 1.06 GHz) and the flow's placement parasitics, and the drop is solved by OpenROAD's ``analyze_power_grid`` with the kit's sheet and cut resistances (0.401 ohm a square on M8 and M9).
+The sign-off power check extracts the parasitics of the routed wires, so it cannot run before the detailed route, and the signed-off figure must come from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Place (run r14 after the tree, estimate)
+     - VDD
+     - VSS
+   * - Macro clock buffers at the rail ends of the pair channels
+     - 6.9 mV (0.99%) at ``macro_clock_3`` (102.3, 149.3 um)
+     - 13.6 mV (1.94%) at ``macro_clock_1`` (46.2, 149.0 um)
+   * - Banks
+     - 2.9 to 3.3 mV
+     - 3.0 to 3.4 mV
+   * - List macros
+     - 3.9 to 4.0 mV
+     - 4.1 mV
+   * - Standard cells, median and 99th percentile
+     - 0.5 and 2.3 mV
+     - 0.6 and 3.3 mV
+
+Before the tree (r14 after placement) the worst drop was 4.4 mV on VDD and 4.5 mV on VSS.
+The tree's buffers at the ends of the channel rows tripled the VSS figure.
+
+The block's supply pins are the M9 straps, 0.4 um wide at a pitch of 10.8 um for each net, and sign-off holds each net at the supply along all of its pin shapes.
+The straps therefore carry almost no current along their length, and the whole drop lies between a strap and the pins below it.
+Note that the top level's feed points add their own drop to these figures.
+
+A macro is 16.72 um wide, so one or two M9 straps of each net cross its eight M8 straps (four on a list macro).
+Every bank has a single strap of one of its nets over it (VDD over banks 0, 2, 4 and 6, VSS over banks 1, 3, 5 and 7), and the busiest straps take 26 to 28 mA, which feed two banks and the cells along them.
+A bank's current then passes through V8 arrays of 56 cuts (0.11 ohm), the 1.6 um M8 straps (0.25 ohm per um), 56 stacks of six cuts from M8 down to the M5 straps (4.7 ohm each, 0.23 mA on average and 0.39 mA at most), the 0.12 um M5 straps (3.9 ohm per um) and V4 into the macro's M4 supply strips.
+With one group of layers made ideal at a time, the drop of bank 0 on VDD (3.3 mV) falls by 0.7 mV without M8 and V8, by 2.3 mV without M5 and its stacks to M8, and by 1.4 mV without V4 and the M4 strips, so most of it lies in the M5 straps and their stacks.
+The path from M9 to a bank is about 0.26 ohm per rail, and about 0.48 ohm to a list macro, which is half as tall and has half as many M8 straps and stacks.
+At 12.8 mA a bank would stay within 7 mV, half the limit, up to 0.55 ohm.
+
+Over the standard cells, every crossing of an M9 strap with a rail of its net holds a stack from M2 to M9 of about 46 ohm.
+It has two cuts each of V2, V3 and V4 (8.6, 8.6 and 5.9 ohm), a single V5 cut (11.8 ohm, the largest step) and two cuts each of V6, V7 and V8 (4.1, 4.1 and 3.2 ohm).
+A stack carries 6.5 to 6.9 uA on average (0.3 mV), and the busiest one carries 84 uA (3.9 mV).
+The rails are M1 and M2 in parallel, 27.9 ohm per um.
+In the open rows of the strips, a rail is fed from both ends of every 10.8 um segment, and the segment adds about 0.25 mV at the average current.
+
+Where a row ends at a macro, the end of the rail is fed from one side only, and the M9 pitch sets its length.
+In the pair channels of banks 0 and 1 and of banks 4 and 5, whose rows run from 28.40 to 46.76 um, the only VSS strap over the rows is centred at 36.56 um, so the rail ends are 8.2 and 10.2 um from their stack.
+The next VSS strap, centred at 47.36 um, begins 0.4 um beyond the row end, over the halo of bank 1.
+In the pair channels of banks 2 and 3 and of banks 6 and 7 (84.51 to 102.87 um), the east ends of the VDD rails are 6.9 um from the strap centred at 95.96 um.
+The macro clock buffers and the bank read clock buffers are placed at these ends, beside the macro clock pins.
+
+The worst drop, 13.6 mV on VSS at the macro clock buffer of bank 1 and a read clock buffer of bank 5 (46.2, 149.0 um), is 9.7 mV along 9.6 um of rail (268 ohm, about 36 uA) and 3.9 mV in the stack at 36.56 um.
+The macro clock buffers at the other three ends of the west pair channels read 9.0 to 12.1 mV on VSS.
+Of the 6.9 mV on VDD at the macro clock buffer of bank 3, 5.8 mV lies in the rail.
+A cell that draws a current I at a rail end L um from its stack adds I x 27.9 ohm x L, so the 10.8 um pitch meets the limit with only 0.4 mV to spare at the VSS rail ends of the west pair channels.
+Every cell that the route adds there, and the capacitance of the routed clock wires, counts against that margin first.
 
 Verification
 ============

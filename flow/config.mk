@@ -73,6 +73,9 @@ export GLOBAL_PLACEMENT_ARGS = -initial_place_max_iter 5
 # A global route of the placement without it has no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The bank read registers are held in columns beside their macros while the
+# placer runs (flow/read_columns.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QMUX_FLOW)/read_columns.tcl
 export POST_GLOBAL_PLACE_TCL = $(QMUX_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(QMUX_FLOW)/fanout_trees.tcl
 

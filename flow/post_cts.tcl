@@ -102,6 +102,7 @@ utl::info FLW 821 "macro clock tree drives $count macro clock pins"
 # below it follow the macro's clock. The gate's enable comes from a flop one
 # cycle ahead and has slack for the earlier edge.
 set read_gates 0
+set read_gate_insts {}
 foreach name $::qmux_macro_clocks {
   if {![string match "*u_bank.u_sram.u_sram" $name]} {
     continue
@@ -113,12 +114,104 @@ foreach name $::qmux_macro_clocks {
   set gate_clock [$gate findITerm CLK]
   $gate_clock disconnect
   $gate_clock connect [[[$block findInst $name] findITerm clk] getNet]
+  lappend read_gate_insts $gate
   incr read_gates
 }
 if {$read_gates != 8} {
   utl::error FLW 833 "$read_gates bank read gates moved to the macro clock branch, expected 8"
 }
 utl::info FLW 834 "moved $read_gates bank read gates to their macro clock buffers"
+
+# rebuild the branch below each read gate with one level of buffers
+# The tree builder gave each read gate's branch as many buffer levels as the
+# register tree (-balance_levels), 32 or 33 buffers, which left the read
+# registers up to 201 ps after their macro at SS with the gates on the macro
+# branch (run r16, after the tree). The registers stand in a column beside
+# the macro (flow/read_columns.tcl), so each gate moves to the column's
+# middle and drives its registers through one buffer per 32 of them.
+set read_branch_size 32
+
+# Tell whether a cell drives nothing, as the tree builder's dummy loads do.
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach gate $read_gate_insts {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set old_buffers {}
+  set pending [list $gate_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lassign [pin_centre $iterm] x y
+        lappend sinks [list $iterm $x $y]
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend old_buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[dummy_load $inst]} {
+        # a dummy load of the tree builder, which balanced this branch
+        lappend old_buffers $inst
+      } else {
+        utl::error FLW 836 "unexpected [[$inst getMaster] getName] [$inst getName] below [$gate getName]"
+      }
+    }
+  }
+  set sinks [lsort -integer -index 2 $sinks]
+
+  # move the gate to the middle of its registers
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  set groups [expr {([llength $sinks] + $read_branch_size - 1) / $read_branch_size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $read_branch_size}] [expr {($group + 1) * $read_branch_size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    set buffer_name "[string map {.gate {}} [$gate getName]]_branch_$group"
+    set branch_net [clock_buffer $buffer_name BUFx12f_ASAP7_75t_L $gate_net \
+      [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    foreach member $members {
+      set sink [lindex $member 0]
+      $sink disconnect
+      $sink connect $branch_net
+    }
+  }
+  foreach buffer $old_buffers {
+    set outputs [lmap iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else { continue }
+    }]
+    odb::dbInst_destroy $buffer
+    foreach output $outputs {
+      if {[llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  utl::info FLW 835 "[$gate getName]: [llength $sinks] registers on $groups buffers, [llength $old_buffers] tree buffers removed"
+}
 
 # reorder the chains along the leaves of the tree
 source [file join [file dirname [info script]] scan_reorder.tcl]

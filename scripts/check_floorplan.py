@@ -13,6 +13,7 @@ SPARE_SHARE = 3.0
 SPARE_REACH = 25.0
 PAIR_CHANNEL = 14.0
 MACRO_KEEPOUT = 1.0
+READ_REGISTER_REACH = 10.0
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PINS = {"M9"}
@@ -119,6 +120,22 @@ def check_outline(checks, block):
                   f"{utilization:.1f}% of the core, want {low:.0f} to {high:.0f}%")
 
 
+def read_registers(net, depth=0):
+    """The registers whose D pin a net reaches, through buffers"""
+    found = []
+    for load in net.getITerms():
+        if not load.isInputSignal():
+            continue
+        inst = load.getInst()
+        if load.getMTerm().getName() == "D":
+            found.append(inst)
+        elif depth < 4 and re.match(r"(BUF|HB)", inst.getMaster().getName()):
+            output = inst.findITerm("Y")
+            if output is not None and output.getNet() is not None:
+                found += read_registers(output.getNet(), depth + 1)
+    return found
+
+
 def check_macros(checks, block, legal):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     banks = {}
@@ -197,6 +214,31 @@ def check_macros(checks, block, legal):
                   "; ".join(faults) or "8 banks in 4 facing pairs")
     checks.report("pair channel width", min(widths) >= PAIR_CHANNEL,
                   f"narrowest {min(widths):.2f} um, want at least {PAIR_CHANNEL} um")
+
+    # each bank's read registers stand beside its read pins
+    faults = []
+    for inst in banks.values():
+        box = inst.getBBox()
+        worst = 0.0
+        found = 0
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("rd_out") or iterm.getNet() is None:
+                continue
+            pin_x, pin_y = centre(iterm.getBBox())
+            registers = read_registers(iterm.getNet())
+            if len(registers) != 1:
+                faults.append(f"{plain(inst.getName())}/{iterm.getMTerm().getName()} reaches "
+                              f"{len(registers)} registers")
+                continue
+            found += 1
+            x, y = centre(registers[0].getBBox())
+            worst = max(worst, microns(block, abs(x - pin_x) + abs(y - pin_y)))
+        if found != 128:
+            faults.append(f"{plain(inst.getName())} has {found} read registers, expected 128")
+        if worst > READ_REGISTER_REACH:
+            faults.append(f"{plain(inst.getName())} read register {worst:.1f} um from its pin")
+    checks.report("read registers beside their banks", not faults,
+                  "; ".join(faults) or f"every read register within {READ_REGISTER_REACH} um of its pin")
 
     # address and control pins face the central channel
     faults = []

@@ -1,4 +1,4 @@
-"""Move pins in a copy of a database"""
+"""Move pins or cells in a copy of a database"""
 
 import argparse
 import fnmatch
@@ -7,9 +7,10 @@ import odb
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Move the pins whose names match a pattern, and write a copy.")
+    parser = argparse.ArgumentParser(description="Move the pins (or cells) whose names match a pattern, and write a copy.")
     parser.add_argument("--db", required=True)
     parser.add_argument("--pattern", required=True)
+    parser.add_argument("--cells", action="store_true", help="move cells instead of pins")
     parser.add_argument("--dy", type=float, required=True, help="move in um, up when positive")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -18,6 +19,20 @@ def main():
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
     shift = int(round(args.dy * block.getDbUnitsPerMicron()))
+
+    # move each matching cell
+    if args.cells:
+        moved = 0
+        for inst in block.getInsts():
+            if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), args.pattern):
+                x, y = inst.getLocation()
+                inst.setLocation(x, y + shift)
+                moved += 1
+        if not moved:
+            raise SystemExit(f"move_pins: no cell matches {args.pattern}")
+        print(f"move_pins: moved {moved} cells by {args.dy} um", flush=True)
+        odb.write_db(db, args.out)
+        return
 
     # replace every shape of each matching pin with a moved one
     moved = 0

@@ -74,7 +74,7 @@ commit 5ce650c gives each packer an output stage of two beat registers, so
 that the encoder's ready reaches five flops a lane instead of about 160 load
 enables. Its reason is sign-off's report on run r11, where 239 of those
 paths missed setup at SS by up to 18.6 ps, and run r14, where placing the
-output registers at their pins left them about 11 ps short at global route
+output registers at their pins left them up to 7.4 ps short at global route
 (design review S5, L3 and FP2). The RTL is frozen again at 5ce650c, from
 run r15 on.
 
