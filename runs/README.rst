@@ -168,6 +168,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - not routed
      - 56.47%
+   * - `r16 <r16_select_copies.rst>`_
+     - 2026-12-21
+     - 329188d
+     - global route
+     - -0.3 (global route)
+     - -0.00 (global route)
+     - -14.0 (global route, FF)
+     - 0 (global route)
+     - not routed
+     - 56.68%
 
 Sign-off record
 ---------------
