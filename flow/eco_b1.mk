@@ -1,0 +1,97 @@
+# B1 metal-only ECO targets
+
+ECO_B1_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ECO_B1_ROOT := $(abspath $(ECO_B1_DIR)/..)
+
+B1_BASE_VARIANT ?= route
+B1_VARIANT ?= b1
+B1_SYNTH_VARIANT ?= b1_synth
+B1_BASE_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(B1_BASE_VARIANT)
+B1_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(B1_VARIANT)
+B1_REPORTS = $(FLOW_WORK)/reports/asap7/qmux/$(B1_VARIANT)
+B1_BASE_DB = $(B1_BASE_RESULTS)/6_final.odb
+B1_WORK = $(ECO_B1_ROOT)/build/eco_b1
+
+# The route session runs on 4 threads, the final report and the GDS on 2.
+B1_ROUTE_CORES = 4
+B1_CORES = 2
+B1_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ECO_B1_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(B1_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+# Every other net is held while the changed nets are routed, so the passes
+# after the first only mend those nets.
+B1_ROUTE_END_ITERATION = 10
+
+.PHONY: eco-b1 b1-timing b1-synth b1-scan-shift b1-xcheck gds-xor gds-xor-bad spare-map
+
+# Edit and route the base's final database, then write the report, netlist
+# and GDS of variant b1.
+eco-b1:
+	@test -f $(B1_BASE_DB) || { echo "eco-b1: no base database $(B1_BASE_DB)"; exit 1; }
+	@test -f $(B1_BASE_RESULTS)/6_final.sdc || { echo "eco-b1: no $(B1_BASE_RESULTS)/6_final.sdc"; exit 1; }
+	@test -f $(B1_BASE_RESULTS)/scan_chains.txt || { echo "eco-b1: no $(B1_BASE_RESULTS)/scan_chains.txt"; exit 1; }
+	mkdir -p $(B1_RESULTS)
+	rm -f $(B1_RESULTS)/6_1_fill.* $(B1_RESULTS)/6_final.* $(B1_REPORTS)/eco_b1_*.txt
+	for step in edit route; do \
+	  env ECO_B1_STEP=$$step ECO_B1_BASE_DB=$(B1_BASE_DB) ECO_B1_ROUTE_END_ITERATION=$(B1_ROUTE_END_ITERATION) \
+	    $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/eco_b1.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_b1_$$step || exit 1; done
+	test -f $(B1_RESULTS)/6_1_fill.odb
+	cp $(B1_BASE_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
+	cp $(B1_BASE_RESULTS)/scan_chains.txt $(B1_RESULTS)/scan_chains.txt
+	$(B1_MAKE) NUM_CORES=$(B1_CORES) do-6_report do-gds
+	cp $(B1_RESULTS)/6_1_fill.sdc $(B1_RESULTS)/6_final.sdc
+	@echo "eco-b1: spare cells by change"
+	@grep -v '^#' $(B1_REPORTS)/eco_b1_spares.txt | cut -d' ' -f1 | sort | uniq -c
+	@echo "eco-b1: $$(grep -vc '^#' $(B1_REPORTS)/eco_b1_nets.txt) nets rerouted"
+
+# Time the B1 database at both corners, as the back end does.
+b1-timing:
+	env TIMING_DB=6_final.odb $(B1_MAKE) NUM_CORES=$(B1_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/route_timing.tcl \
+	  RUN_LOG_NAME_STEM=qmux_6_final_timing
+
+# The flow's synthesis of the B1 RTL in its own variant, for the
+# equivalence check of the B1 netlist
+# The flow's second step remakes the netlist without scan flops whenever a
+# source is newer than it, so a netlist with plain flops left stops here.
+B1_DESIGN = $(B1_DIR)/design.json
+B1_VERILOG = $(shell $(PYTHON) -c 'import json, sys; print(" ".join("$(ECO_B1_ROOT)/" + path for path in json.load(open(sys.argv[1]))["files"]))' $(B1_DESIGN))
+B1_SYNTH_NETLIST = $(FLOW_WORK)/results/asap7/qmux/$(B1_SYNTH_VARIANT)/1_2_yosys.v
+b1-synth: b1-rtl
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(B1_SYNTH_VARIANT) 'VERILOG_FILES=$(B1_VERILOG)'
+	@if grep -q 'DFFHQN' $(B1_SYNTH_NETLIST); then \
+	  echo "b1-synth: $(B1_SYNTH_NETLIST) still has plain flops"; exit 1; fi
+	@echo "b1-synth: $(B1_SYNTH_NETLIST) from $(B1_DESIGN)"
+
+# Scan shift and the four-state reset check on the B1 netlist
+b1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift DB=$(B1_RESULTS)/6_final.odb SCAN_SHIFT_WORK=$(B1_WORK)/scan_shift
+
+b1-xcheck:
+	$(MAKE) --no-print-directory scan-shift-netlist DB=$(B1_RESULTS)/6_final.odb SCAN_SHIFT_WORK=$(B1_WORK)/scan_shift
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(B1_WORK)/scan_shift/netlist.v XCHECK_WORK=$(B1_WORK)/xcheck
+
+# XOR of the layers below M1 between the two GDS files
+gds-xor:
+	mkdir -p $(B1_WORK)
+	$(PYTHON) $(ECO_B1_ROOT)/scripts/gds_xor.py --base $(B1_BASE_RESULTS)/6_final.gds \
+	  --b1 $(B1_RESULTS)/6_final.gds --report $(B1_WORK)/gds_xor.txt
+
+# One standard cell moved by one site must fail the XOR.
+gds-xor-bad:
+	mkdir -p $(B1_WORK)
+	$(PYTHON) $(ECO_B1_ROOT)/scripts/gds_move_cell.py --gds $(B1_RESULTS)/6_final.gds --out $(B1_WORK)/moved_cell.gds
+	if $(PYTHON) $(ECO_B1_ROOT)/scripts/gds_xor.py --base $(B1_BASE_RESULTS)/6_final.gds \
+	    --b1 $(B1_WORK)/moved_cell.gds --report $(B1_WORK)/gds_xor_bad.txt; then \
+	  echo "gds-xor-bad: the GDS with a moved cell passed"; exit 1; fi
+	grep -q '^GDSXOR FAIL: .*differs' $(B1_WORK)/gds_xor_bad.txt
+	@echo "gds-xor-bad: the GDS with a moved cell failed, as it must"
+
+# Spare map of the B1 database, with the spares that the ECO listed
+SPARE_MAP = $(ECO_B1_ROOT)/scripts/spare_map.txt
+SPARE_MAP_LABEL = build/flow/results/asap7/qmux/$(B1_VARIANT)/6_final.odb, the B1 ECO of build/flow/results/asap7/qmux/$(B1_BASE_VARIANT)/6_final.odb
+spare-map:
+	openroad -python -exit $(ECO_B1_ROOT)/scripts/spare_map.py --db $(B1_RESULTS)/6_final.odb \
+	  --chains $(B1_RESULTS)/scan_chains.txt --used $(B1_REPORTS)/eco_b1_spares.txt \
+	  --label "$(SPARE_MAP_LABEL)" --out $(SPARE_MAP)

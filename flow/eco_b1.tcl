@@ -1,0 +1,615 @@
+# B1 metal-only ECO
+
+set started [clock seconds]
+set edited $::env(OBJECTS_DIR)/eco_b1_edited
+set nets_listing $::env(REPORTS_DIR)/eco_b1_nets.txt
+
+# List a wire's segments and vias: {layer xMin yMin xMax yMax} or {via x y}.
+proc wire_shapes {wire} {
+  set walker [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set shapes {}
+  odb::dbWirePathItr_begin $walker $wire
+  while {[odb::dbWirePathItr_getNextPath $walker $path]} {
+    while {[odb::dbWirePathItr_getNextShape $walker $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc shape_names {shapes} {
+  return [lsort [lmap shape $shapes {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
+}
+
+# Second session: route the changed nets
+# The router is run on the edited design read from DEF. On the routed
+# database itself it either crashed while it wrote back the pin access
+# points (signal 11 in dbITerm::setAccessPoint, and signal 6 with the old
+# points removed), or, kept to the old points, found none on the spare
+# outputs, which were on no net in the base (DRT-0218). Only the wires of the
+# changed nets are then copied into the edited database.
+if {$::env(ECO_B1_STEP) eq "route"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $edited.def
+  read_guides $edited.guide
+  set block [ord::get_db_block]
+  set rerouted {}
+  set listing [open $nets_listing]
+  foreach line [split [read $listing] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+      lappend rerouted $line
+    }
+  }
+  close $listing
+  set touched [dict create]
+  foreach name $rerouted {
+    dict set touched $name 1
+  }
+
+  # Hold every other net as fixed special wiring, without guides, while the
+  # router runs. Otherwise it visits and may rewire every net of the block,
+  # the clock trunks included, and it stops on a special net that has guides
+  # (DRT-0218).
+  set held 0
+  set held_shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $wire] {
+        odb::dbSBox_create $swire {*}$shape NONE
+        incr held_shapes
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    $net setSpecial
+    incr held
+  }
+  utl::info FLW 918 "holding $held nets with $held_shapes wire shapes, routing [llength $rerouted]"
+
+  detailed_route -droute_end_iter $::env(ECO_B1_ROUTE_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/6_eco_b1_drc.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_b1_antennas.log
+
+  # copy the new wires into the edited database
+  set target_db [odb::dbDatabase_create]
+  odb::read_db $target_db $edited.odb
+  set target_block [[$target_db getChip] getBlock]
+  set unrouted 0
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        utl::warn FLW 919 "$name has no wire after the route"
+        incr unrouted
+      }
+      continue
+    }
+    set copy [odb::dbWire_create [$target_block findNet $name]]
+    $copy append $wire
+    if {[shape_names [wire_shapes $copy]] ne [shape_names [wire_shapes $wire]]} {
+      utl::error FLW 923 "the wire of $name differs from the routed one after the copy"
+    }
+  }
+  odb::write_db $target_db $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info FLW 920 [format "%d nets copied, %d without a wire, in %.1f min" \
+    [expr {[llength $rerouted] - $unrouted}] $unrouted [expr {([clock seconds] - $started) / 60.0}]]
+  exit
+}
+
+# First session: edit the base's final database
+read_db $::env(ECO_B1_BASE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 901 "B1 ECO on $::env(ECO_B1_BASE_DB): [llength [$block getInsts]] instances"
+
+# note every instance's master, place and orientation
+proc placements {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set cells_before [placements]
+
+# index the instances by their names without escapes
+set inst_names {}
+set inst_list {}
+foreach inst [$block getInsts] {
+  lappend inst_names [string map {\\ {}} [$inst getName]]
+  lappend inst_list $inst
+}
+
+proc find_insts {pattern} {
+  set found {}
+  foreach index [lsearch -all -regexp $::inst_names $pattern] {
+    lappend found [lindex $::inst_list $index]
+  }
+  return $found
+}
+
+proc find_inst {pattern} {
+  set found [find_insts $pattern]
+  if {[llength $found] != 1} {
+    utl::error FLW 902 "[llength $found] instances match '$pattern', expected one"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 903 "[$inst getName]/$pin is on no net"
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc microns {inst} {
+  return [lmap value [centre $inst] {format %.2f [expr {double($value) / $::dbu}]}]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_tie {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set iterm [driver $net]
+  return [expr {$iterm ne "NULL" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Follow a clock pin up through buffers to its port. A clock gate or any
+# other cell on the way makes the leaf "gated".
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return "undriven"
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKBUF|HB)} [[$inst getMaster] getName]]} {
+      return "gated"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "too deep"
+}
+
+# collect the free spares
+# A spare gate is free while every input hangs on a tie cell and its output
+# drives nothing. A spare flop is free while its D is on a tie; its clock,
+# scan enable and scan chain stay as they are.
+set spares {}
+foreach index [lsearch -all -regexp $inst_names {^spare_\d+_}] {
+  set inst [lindex $inst_list $index]
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    continue
+  }
+  set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+  set free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {!$flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set free 0
+      }
+    } elseif {[$iterm isInputSignal] && $pin ni {CLK SE SI} && ![is_tie $net]} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend spares $inst
+  }
+}
+utl::info FLW 904 "[llength $spares] free spare cells"
+
+# Each function lists the spare masters that give it, with the pins to use.
+# The other inputs stay on the tie, which is low.
+set functions {
+  inv   {INVx1_ASAP7_75t_L {A}}
+  nand2 {NAND2x1_ASAP7_75t_L {A B} AOI21x1_ASAP7_75t_L {A1 A2}}
+  nor2  {NOR2x1_ASAP7_75t_L {A B}}
+  and2  {AO22x1_ASAP7_75t_L {A1 A2}}
+  aoi21 {AOI21x1_ASAP7_75t_L {A1 A2 B}}
+  ao22  {AO22x1_ASAP7_75t_L {A1 A2 B1 B2}}
+}
+set used [dict create]
+set touched [dict create]
+
+# Connect a pin to a net, and note both nets as touched. The spare gates
+# and some nets are marked dont_touch, which blocks the connection, so the
+# mark is lifted for the edit and put back.
+proc attach {iterm net} {
+  set inst [$iterm getInst]
+  set inst_held [$inst isDoNotTouch]
+  set net_held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+  $inst setDoNotTouch $inst_held
+  $net setDoNotTouch $net_held
+}
+
+# Take the free spare nearest a point that gives a function, wire its inputs
+# and drive a new net; return that net.
+proc spare_gate {change function x y inputs name} {
+  set choices [dict get $::functions $function]
+  set best ""
+  set best_distance 0
+  foreach inst $::spares {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $choices $master] || [dict exists $::used [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 905 "no free spare left for $function"
+  }
+  dict set ::used [$best getName] [list $change $function]
+  foreach pin [dict get $choices [[$best getMaster] getName]] net $inputs {
+    attach [$best findITerm $pin] $net
+  }
+  set output [odb::dbNet_create $::block $name]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      attach $iterm $output
+    }
+  }
+  utl::info FLW 906 "$change: $function [$best getName] at ([join [microns $best] {, }]) um drives $name"
+  return $output
+}
+
+# AND a list of literals with two-input gates, pairing them in turn so that
+# the tree stays shallow. A literal is {net 1} when the net carries it and
+# {net 0} when the net carries its complement; so is the result, whose
+# polarity follows want where the last step allows either.
+proc and_of {change x y literals want prefix} {
+  set count 0
+  while {[llength $literals] > 1} {
+    set positive [lsearch -all -index 1 $literals 1]
+    set negative [lsearch -all -index 1 $literals 0]
+    if {[llength $negative] >= 2} {
+      set pair [lrange $negative 0 1]
+      set function nor2
+      set polarity 1
+    } elseif {[llength $positive] >= 2} {
+      set pair [lrange $positive 0 1]
+      set function nand2
+      set polarity 0
+    } else {
+      set index [lindex [expr {$want ? $positive : $negative}] 0]
+      lassign [lindex $literals $index] net polarity
+      set net [spare_gate $change inv $x $y [list $net] ${prefix}_[incr count]]
+      lset literals $index [list $net [expr {!$polarity}]]
+      continue
+    }
+    set inputs [lmap index $pair {lindex $literals $index 0}]
+    set net [spare_gate $change $function $x $y $inputs ${prefix}_[incr count]]
+    set literals [lreplace $literals [lindex $pair 1] [lindex $pair 1]]
+    set literals [lreplace $literals [lindex $pair 0] [lindex $pair 0]]
+    lappend literals [list $net $polarity]
+  }
+  return [lindex $literals 0]
+}
+
+# Return a net that carries a literal (want 1) or its complement (want 0).
+proc literal_net {change x y literal want name} {
+  lassign $literal net polarity
+  if {$polarity == $want} {
+    return $net
+  }
+  return [spare_gate $change inv $x $y [list $net] $name]
+}
+
+# Collect the nets of the buffer and inverter tree below a net, each with
+# its polarity (1 where it carries the root's complement) and its driver.
+proc tree_nets {net} {
+  set nets [list [list $net 0 [[driver $net] getInst]]]
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net polarity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip 0
+      } elseif {[regexp {^INV} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output [expr {$polarity ^ $flip}] $inst]
+        lappend queue [list $output [expr {$polarity ^ $flip}]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Pick the net of a tree with a polarity whose driver is nearest a point.
+proc nearest_tree_net {nets polarity x y what} {
+  set best ""
+  set best_distance 0
+  foreach entry $nets {
+    lassign $entry net net_polarity inst
+    if {$net_polarity != $polarity} {
+      continue
+    }
+    lassign [centre $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 921 "no net of the $what tree carries it in that polarity"
+  }
+  return $best
+}
+
+# start the incremental global route, which notes every net the edits touch
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Change A: stop issuing at three credits
+# The D pins of a lane's credit register carry credits_next (or the reset
+# value, which is not 3). Both request flags of the lane load their old D
+# ANDed with credits_next != 3, which moves the stop threshold from 2 to 3.
+# The compare sits at the credit register and each AND at its flag.
+set lanes [lsort -integer -unique [lmap inst [find_insts {^g_lane\[\d+\]\.u_walker\.credits_q\[0\]}] {
+  regexp {^g_lane\\?\[(\d+)} [$inst getName] -> lane
+  set lane
+}]]
+if {![llength $lanes]} {
+  utl::error FLW 907 "no lane credit registers found"
+}
+foreach lane $lanes {
+  set prefix "^g_lane\\\[$lane\\\]\\.u_walker\\."
+  set credits [lmap bit {0 1 2 3} {find_inst "${prefix}credits_q\\\[$bit\\\]"}]
+  set next [lmap inst $credits {pin_net $inst D}]
+  lassign [centroid $credits] x y
+  set low [spare_gate A and2 $x $y [lrange $next 0 1] eco_b1_lane${lane}_credits_low]
+  set high [spare_gate A nor2 $x $y [lrange $next 2 3] eco_b1_lane${lane}_credits_high_clear]
+  set go [spare_gate A nand2 $x $y [list $low $high] eco_b1_lane${lane}_credits_not_three]
+
+  foreach flag {bank_req_valid free_go_q} {
+    set flop [find_inst "${prefix}${flag}\\\$"]
+    set data [pin_net $flop D]
+    lassign [centre $flop] x y
+    set gated [spare_gate A and2 $x $y [list $data $go] eco_b1_lane${lane}_${flag}_next]
+    attach [$flop findITerm D] $gated
+  }
+}
+
+# Change B: sticky truncation flag in STATUS bit 2
+# The flag is the free spare flop nearest the status registers that sits on
+# an ungated core_clk leaf and in a scan chain. Its QN is !trunc.
+#   next = !core_rst & (truncated_any | trunc & !(access & status & we & wdata[2]))
+#   read_hold[2] loads its old D | (access & status & !bridge_core_rst & !core_rst & trunc)
+# with access = request_sync & !ack_flag, and core reset applied as the
+# bridge does. Every term comes from a register output, so no net inside the
+# decode is needed.
+set status_word 2
+set status_flops [find_insts {^u_regs\.(desc|dma)_error_status}]
+set read_flop [find_inst {^u_cfg_bridge\.read_hold\[2\]}]
+lassign [centroid [concat $status_flops $read_flop]] x y
+
+set flag ""
+set best_distance 0
+foreach inst $spares {
+  if {[$inst findITerm CLK] eq "NULL" || [dict exists $used [$inst getName]]} {
+    continue
+  }
+  set scan_input [[$inst findITerm SI] getNet]
+  if {[clock_source [[$inst findITerm CLK] getNet]] ne "core_clk" || $scan_input eq "NULL" || [is_tie $scan_input]} {
+    continue
+  }
+  lassign [centre $inst] inst_x inst_y
+  set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+  if {$flag eq "" || $distance < $best_distance} {
+    set flag $inst
+    set best_distance $distance
+  }
+}
+if {$flag eq ""} {
+  utl::error FLW 908 "no free spare flop on an ungated core_clk leaf and in a scan chain"
+}
+dict set used [$flag getName] [list B flop]
+utl::info FLW 909 "B: flop [$flag getName] at ([join [microns $flag] {, }]) um on clock leaf\
+  [[pin_net $flag CLK] getName], scan input [[pin_net $flag SI] getName]"
+lassign [centre $flag] x y
+set flag_n [pin_net $flag QN]
+
+# find the register outputs (QN is the complement of each)
+proc register_n {pattern} {
+  return [pin_net [find_inst $pattern] QN]
+}
+set request_n [register_n {^u_cfg_bridge\.request_chain\.q}]
+set ack_n [register_n {^u_cfg_bridge\.ack_flag}]
+set write_n [register_n {^u_cfg_bridge\.reg_we}]
+set wdata_n [register_n {^u_cfg_bridge\.reg_wdata\[2\]}]
+set bridge_reset_n [register_n {^u_reset_sync\.bridge_core_chain\.q}]
+set address {}
+for {set bit 2} {$bit < 8} {incr bit} {
+  set bit_n [register_n "^u_cfg_bridge\\.reg_addr\\\[$bit\\\]"]
+  lappend address [list $bit_n [expr {!(($status_word >> ($bit - 2)) & 1)}]]
+}
+set truncated_n [lmap inst [find_insts {^g_lane\[\d+\]\.u_walker\.truncated\$}] {pin_net $inst QN}]
+if {[llength $truncated_n] != [llength $lanes]} {
+  utl::error FLW 910 "[llength $truncated_n] truncated registers for [llength $lanes] lanes"
+}
+
+# Take the core reset from the leaf of its tree nearest the flag, in each
+# polarity, rather than from the register across the die.
+set reset_tree [tree_nets [register_n {^u_reset_sync\.core_rst\$}]]
+set reset_n [nearest_tree_net $reset_tree 0 $x $y "core reset"]
+set reset [nearest_tree_net $reset_tree 1 $x $y "core reset"]
+utl::info FLW 911 "B: core reset from [$reset getName], its complement from [$reset_n getName]"
+
+# decode a status access of the bridge
+set access [and_of B $x $y [concat [list [list $request_n 0] [list $ack_n 1]] $address] 1 eco_b1_status_access]
+set access [literal_net B $x $y $access 1 eco_b1_status_access]
+set write [spare_gate B nor2 $x $y [list $write_n $wdata_n] eco_b1_status_clear_bit]
+
+# hold the flag until a clearing write, and set it on any truncation
+set kept [spare_gate B aoi21 $x $y [list $access $write $flag_n] eco_b1_trunc_kept]
+set none [and_of B $x $y [lmap net $truncated_n {list $net 1}] 0 eco_b1_trunc_none]
+set truncated [literal_net B $x $y $none 0 eco_b1_trunc_any]
+set hold_n [spare_gate B nor2 $x $y [list $truncated $kept] eco_b1_trunc_hold_n]
+set next [spare_gate B nor2 $x $y [list $reset $hold_n] eco_b1_trunc_next]
+attach [$flag findITerm D] $next
+
+# add the flag to the read data of STATUS
+set read_data [pin_net $read_flop D]
+set shown [and_of B $x $y [list [list $bridge_reset_n 1] [list $reset_n 1] [list $flag_n 0]] 1 eco_b1_trunc_shown]
+set shown [literal_net B $x $y $shown 1 eco_b1_trunc_shown]
+lassign [centre $read_flop] x y
+set read_next [spare_gate B ao22 $x $y [list $access $shown $read_data $read_data] eco_b1_read_hold_2_next]
+attach [$read_flop findITerm D] $read_next
+
+# count and list the spares of each change
+set counts [dict create A 0 B 0]
+set listing [open $::env(REPORTS_DIR)/eco_b1_spares.txt w]
+puts $listing "# change function instance master x_um y_um, written by flow/eco_b1.tcl on $::env(ECO_B1_BASE_DB)"
+dict for {name entry} $used {
+  lassign $entry change function
+  dict incr counts $change
+  set inst [$block findInst $name]
+  puts $listing "$change $function [string map {\\ {}} $name] [[$inst getMaster] getName] [join [microns $inst]]"
+}
+close $listing
+dict for {change count} $counts {
+  utl::info FLW 912 "change $change uses $count spare cells"
+  if {$count > 30} {
+    utl::error FLW 913 "change $change uses $count spare cells, more than 30"
+  }
+}
+
+# Connect the used spares' supply pins that are on no net. global_connect
+# skips cells marked dont_touch, and bases routed before flow/supplies.tcl
+# have such pins.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set supply_pins 0
+dict for {name entry} $used {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {[dict exists $supplies $type] && [$iterm getNet] eq "NULL"} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [dict get $supplies $type]
+      $inst setDoNotTouch $held
+      incr supply_pins
+    }
+  }
+}
+utl::info FLW 914 "connected $supply_pins supply pins of used spares"
+
+# take the wires off every touched net
+set rerouted [lsort [dict keys $touched]]
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set listing [open $nets_listing w]
+puts $listing "# nets rerouted by flow/eco_b1.tcl on $::env(ECO_B1_BASE_DB)"
+puts $listing [join $rerouted \n]
+close $listing
+utl::info FLW 915 "[llength $rerouted] nets to reroute, listed in $nets_listing"
+global_route -end_incremental -allow_congestion
+
+# check that every cell kept its master, place and orientation
+set cells_after [placements]
+if {[dict size $cells_after] != [dict size $cells_before]} {
+  utl::error FLW 916 "instance count changed from [dict size $cells_before] to [dict size $cells_after]"
+}
+dict for {name cell} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    utl::error FLW 922 "$name was removed"
+  }
+  if {[dict get $cells_after $name] ne $cell} {
+    utl::error FLW 922 "$name changed from {$cell} to {[dict get $cells_after $name]}"
+  }
+}
+
+# write the edited design for the route session
+write_db $edited.odb
+write_def $edited.def
+write_guides $edited.guide
+utl::info FLW 917 [format "B1 edits done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
