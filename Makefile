@@ -86,12 +86,19 @@ include eco/b1.mk tb/b1_bench.mk
 # and the project's own scripts. It takes hours, so CI leaves it out.
 ROUTE_RESULTS = build/flow/results/asap7/qmux/route
 ROUTE_REPORTS = build/flow/reports/asap7/qmux/route
+# The B1 respin follows on the base's final database. Every step runs even
+# where an earlier one fails, and the target fails at the end if any did.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --record
-	$(MAKE) scan-shift DB=$(ROUTE_RESULTS)/6_final.odb
-	$(MAKE) xcheck XCHECK_NETLIST=$(CURDIR)/build/scan_shift/netlist.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) scan-shift DB=$(ROUTE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(CURDIR)/build/scan_shift/netlist.v || status=1; \
 	$(MAKE) check-targets CHECK_TARGETS_DB=$(ROUTE_RESULTS)/6_final.odb CHECK_TARGETS_STAGE=route \
-	  CHECK_TARGETS_SDC=constraints/qmux_func.sdc CHECK_TARGETS_SPEF=$(ROUTE_REPORTS)/qmux_6_final.spef
+	  CHECK_TARGETS_SDC=constraints/qmux_func.sdc CHECK_TARGETS_SPEF=$(ROUTE_REPORTS)/qmux_6_final.spef || status=1; \
+	$(MAKE) b1-synth eco-b1 || exit 1; \
+	signoff run signoff/qmux_b1.toml --record || status=1; \
+	$(MAKE) b1-scan-shift b1-xcheck gds-xor gds-xor-bad spare-map || status=1; \
+	exit $$status
 
 # the floorplan check must fail on settings with the wrong top layer
 floorplan-check-bad:

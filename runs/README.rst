@@ -178,6 +178,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - not routed
      - 56.68%
+   * - `r17 <r17_read_columns.rst>`_
+     - 2026-12-21
+     - b591516
+     - detailed route started
+     - +1.0 (global route)
+     - 0 (global route)
+     - -2.2 (global route, FF)
+     - 0 (global route)
+     - not yet routed
+     - 56.07%
 
 Sign-off record
 ---------------

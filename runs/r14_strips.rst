@@ -36,7 +36,7 @@ ready paths, and 3,346 missed hold (r13: 3,725). Global route: no overflow,
      - +0.9
      - -32.4 (489 endpoints, with the flow's 25 ps on the ready)
    * - Ready paths, setup at SS with the flow's 25 ps (lanes 0, 1, 2)
-     - +0.9, +5.6, +1.65
+     - +0.9, +5.6, +1.65 (without the 25 ps)
      - -23.9, -31.8, -32.4
    * - Worst hold slack at FF / SS (ps)
      - -9.0 / +3.1

@@ -42,7 +42,7 @@ ports. With the global routes' parasitics (``qmux_5_1_grt_summary.txt``,
      - -9.0 (1 endpoint)
      - +2.9
    * - Ready paths, setup at SS with the flow's 25 ps (lanes 0, 1, 2)
-     - +0.9, +5.6, +1.65 (on the register's load enables)
+     - +0.9, +5.6, +1.65 (on the load enables, without the 25 ps)
      - +2.4, +0.9, +1.0 (on the five flops)
    * - Hold cells
      - 4,316 (3,450 ``HB4xp67``, 866 ``BUFx2``)
