@@ -123,7 +123,9 @@ floorplan-check-bad-read:
 	openroad -python -exit scripts/move_pins.py --db $(FLOW_RESULTS)/3_3_place_gp.odb --cells \
 	  --pattern 'g_bank[[]5[]].u_bank.read_data[[]7[]]*' --dy 40 --out build/ci/bad_read.odb
 	if openroad -python -exit scripts/check_floorplan.py --db build/ci/bad_read.odb \
-	    --config flow/config.mk; then echo "floorplan-check-bad-read: a moved read register passed"; exit 1; fi
+	    --config flow/config.mk > build/ci/bad_read.log; then \
+	  echo "floorplan-check-bad-read: a moved read register passed"; exit 1; fi
+	grep '^FAIL  read registers beside their banks' build/ci/bad_read.log
 	@echo "floorplan-check-bad-read: the moved read register failed, as it must"
 
 clean:

@@ -147,6 +147,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - Run r15 at global route: the encoder output paths and utilization with spares.
      - open
 
+   * - FP3
+     - The read register columns and the read gates' branches (L2) were reviewed against the requirements and the specification during run r17's detailed route, by a reviewer who had no part in them, on r17's reports and its database at global route. Verdict: accept with changes. No read data bit needs a delay cell, every read register lies within 5.1 um of its pin at global route, and the read gate's enable keeps over 200 ps of setup slack at SS. The gate, an ``ICGx1`` on dont-use, drives its four buffers over 27 um and takes about 116 ps at SS, most of the registers' 196.9 ps lag, which leaves 16.1 ps of hold at SS from the macro on its typical-only model.
+     - medium
+     - The specification's wording on the enable, on the column being held and on the IR drop at the channel ends was corrected. The branch rebuild now stops unless a gate clocks exactly its 128 registers and removes the emptied clock nets, and the floorplan check's failing case requires the read register rule's own failure. Left for the next placement: a stronger gate or a buffer at its output, spare groups kept off the columns (detailed placement moved 697 registers by up to 2.27 um around 60 spares), the read register rule on the legalized stages, and the row search by row segment.
+     - Run r17 after the detailed route; the next run from placement.
+     - open
+
 Two points were noted without a fault.
 With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.
 The list length field cannot express 512 entries, so the largest list is 511 entries.

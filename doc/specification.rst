@@ -409,12 +409,13 @@ The flow adds a trunk buffer only while the least advance at FF stays at or abov
 The advance is set at FF because buffer delay roughly halves from SS to FF while the macros' typical-only 50 ps hold time does not.
 The path from issue register to macro keeps over 600 ps of slack at SS, and the read path gains the advance.
 
-Each bank's read registers stand in one column in the pair channel, beside the macro's read pins, and the placer holds them there.
+Each bank's read registers stand in one column in the pair channel, beside the macro's read pins, placed before global placement and held there while the placer runs.
 The bank's read gate hangs on the macro's clock buffer, sits in the middle of the column and drives the registers through one buffer per 32 registers.
 The read registers then follow the macro by the gate's delay and one buffer.
 On the register tree they followed their macro by up to 359 ps at SS and 243 ps at FF (run r15, global route), more than the macro's clock-to-output of about 196 ps with its early derate, so every read data bit needed delay cells for hold at both corners.
 Left to the placer, the registers of every bank, the south row's too, sat 140 to 240 um up the die beside the crossbar (run r16), and the tree builder gave each read gate's branch 32 or 33 buffers to balance it against the register tree.
-The gate's enable comes straight from a register, which leaves it slack for the earlier edge.
+The gate's enable, a register one cycle ahead or the core reset, keeps over 200 ps of setup slack at SS for the earlier edge (run r17, global route).
+The gate itself is an ``ICGx1`` that drives the four buffers over about 27 um of column, and it takes about 116 ps at SS, most of the registers' lag behind the macro (196.9 ps at SS and 112.6 ps at FF in run r17), which leaves about 16 ps of hold at SS on the macro's typical-only model.
 FF hold on the macro inputs is checked at the first clock tree run, and the pair channels keep room for one hold buffer per macro input (1,252 inputs, clocks excluded) until that check passes.
 
 Spare cells
@@ -636,7 +637,8 @@ Where a row ends at a macro, the end of the rail is fed from one side only, and 
 In the pair channels of banks 0 and 1 and of banks 4 and 5, whose rows run from 28.40 to 46.76 um, the only VSS strap over the rows is centred at 36.56 um, so the rail ends are 8.2 and 10.2 um from their stack.
 The next VSS strap, centred at 47.36 um, begins 0.4 um beyond the row end, over the halo of bank 1.
 In the pair channels of banks 2 and 3 and of banks 6 and 7 (84.51 to 102.87 um), the east ends of the VDD rails are 6.9 um from the strap centred at 95.96 um.
-The macro clock buffers and the bank read clock buffers are placed at these ends, beside the macro clock pins.
+The macro clock buffers are placed at these ends, beside the macro clock pins.
+From run r17 on, each bank's read registers, its read gate and the gate's four buffers stand in a column beside the read pins, in the same channels, and this estimate has not been repeated for that placement.
 
 The worst drop, 13.6 mV on VSS at the macro clock buffer of bank 1 and a read clock buffer of bank 5 (46.2, 149.0 um), is 9.7 mV along 9.6 um of rail (268 ohm, about 36 uA) and 3.9 mV in the stack at 36.56 um.
 The macro clock buffers at the other three ends of the west pair channels read 9.0 to 12.1 mV on VSS.

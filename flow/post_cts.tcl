@@ -99,8 +99,9 @@ utl::info FLW 821 "macro clock tree drives $count macro clock pins"
 # to 359 ps after their macro at SS and 243 ps at FF (run r15, global
 # route), more than the macro's clock-to-output, so every read data bit took
 # delay cells for hold. On the macro's own buffer, the gate and the branch
-# below it follow the macro's clock. The gate's enable comes from a flop one
-# cycle ahead and has slack for the earlier edge.
+# below it follow the macro's clock. The gate's enable, a flop one cycle
+# ahead or the core reset, keeps over 200 ps of slack for the earlier edge
+# (run r17, global route).
 set read_gates 0
 set read_gate_insts {}
 foreach name $::qmux_macro_clocks {
@@ -171,6 +172,9 @@ foreach gate $read_gate_insts {
       }
     }
   }
+  if {[llength $sinks] != 128} {
+    utl::error FLW 837 "[$gate getName] clocks [llength $sinks] registers, expected its bank's 128 read registers"
+  }
   set sinks [lsort -integer -index 2 $sinks]
 
   # move the gate to the middle of its registers
@@ -199,15 +203,18 @@ foreach gate $read_gate_insts {
       $sink connect $branch_net
     }
   }
+  set old_nets {}
   foreach buffer $old_buffers {
-    set outputs [lmap iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else { continue }
-    }]
-    odb::dbInst_destroy $buffer
-    foreach output $outputs {
-      if {[llength [$output getITerms]] == 0} {
-        odb::dbNet_destroy $output
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend old_nets [$iterm getNet]
       }
+    }
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $old_nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
     }
   }
   utl::info FLW 835 "[$gate getName]: [llength $sinks] registers on $groups buffers, [llength $old_buffers] tree buffers removed"

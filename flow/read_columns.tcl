@@ -1,13 +1,5 @@
 # Bank read register columns
 
-# Each bank's read data registers stand in one column in the pair channel,
-# beside the macro's read pins, one register per pin at the pin's height.
-# Left to the placer, they followed the crossbar: in run r16 every bank's
-# registers, the south row's too, sat 140 to 240 um up the die, so the read
-# data crossed the bank field before its register and the branch below each
-# read gate spread over 100 um. They are held while the placer runs and
-# released after it (flow/post_global_place.tcl).
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set column_gap [expr {int(2.4 * $dbu)}]
@@ -78,6 +70,12 @@ proc place_in_row {inst row x direction} {
 }
 
 # place each bank's read registers beside its read pins
+# One register per pin at the pin's height, in a column in the pair channel.
+# Left to the placer, they followed the crossbar: in run r16 every bank's
+# registers, the south row's too, sat 140 to 240 um up the die, so the read
+# data crossed the bank field before its register and the branch below each
+# read gate spread over 100 um. They are held while the placer runs and
+# released after it (flow/post_global_place.tcl).
 set placed 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne "fakeram_256x128"} {
