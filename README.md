@@ -8,62 +8,65 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r08_layout.png" alt="Cell density of the placed block (run r08)" width="200"> <img src="runs/r11_final_layout.png" alt="Cell density of the routed block (run r11)" width="200">
+<img src="runs/r17_grt_layout.png" alt="Cell density of run r17 after global routing" width="200">
 
-The placed block (run r08, left): the eight banks in facing pairs, the list
-macros east of them, lanes 0 and 1 in the north strip and lane 2 in the
-south; the routed block of run r11 (right), after the tree and repair.
+Cell density of run r17 after global routing: the eight banks in facing
+pairs with their read registers in columns beside them, the list macros
+east of them, lanes 0 and 1 in the north strip and lane 2 in the south. No
+base has been signed off yet, so this is the latest placed and globally
+routed block, not a signed-off layout.
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow from RTL to
-GDS are in place. **The RTL is frozen at commit 63e64e9** (see below). The
-block is **not signed off**. The first full pass (run r11) reached a GDS
-with its detailed route stopped after two passes (2,223 router violations
-in sign-off's count), and `signoff run signoff/qmux.toml --record` ran on
-it in both modes: SIGNOFF FAIL, with every miss in signoff/pending. The
-figures below come from commit 63e64e9 (RTL) and ebaf01d (flow), run r11
-unless another run is named (runs/README.rst lists every run); the changes
-made after r11 for what its sign-off run found (spare gates' supply pins,
-the grid's via stacks, the functional mode's scan constraints) have not
-been through a whole run yet. Run r13 took them through global route (no
-overflow, setup +0.9 ps at SS on the flow's estimate) and into the
-detailed route, whose passes left 28,961, 3,445, 2,481, 89 and 13
-violations in 2 hours 56 minutes at 12 threads; the router was still
-repeating passes on the last 13 when it was stopped, so r13 has no
-routed database (runs/r13_grid_stacks.rst). The route's limit is now 10
-passes.
+The block is **not signed off**. The RTL, testbench, reference model,
+constraints and the flow from RTL to GDS are in place, and so are the B1
+respin's patch, bench, ECO stage, sign-off configuration and GDS XOR. The
+only whole sign-off run so far is run r11's (SIGNOFF FAIL, every miss in
+signoff/pending). Since then runs r13 to r17 have changed the floorplan,
+the output stage (an RTL change, see below), the macro clock branch and the
+place of the bank read registers. Run r17 is the first since r13 to reach
+the detailed route, which was still running when these figures were
+written; it has no routed database yet. The B1 scripts have been tried only
+on a development base without a detailed route.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` |
-| Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 |
-| Cells | about 50,000 | 68,409 after synthesis (63,577 without buffers); 79,431 after the tree and repair | r11 |
-| core_clk at SS | 943 ps | sign-off, extracted: setup -18.6 ps on 239 encoder-ready paths; hold -4.0 ps at FF on 6 endpoints | r11 |
-| Utilization with spares | 50 to 54% | 55.7% after the tree and repair (52.9% placed) | r11, r08 |
-| Outline | twice as tall as wide | 155.52 x 311.04 um | r08 |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.09%, largest 17.9 um | r11 |
-| Vt mix | SLVT at most 25% of cells | 4.3% (3,412 of 79,431) | `make check-targets` on r11 |
-| Hold cells | about 3,000 | 4,584 (3,425 `HB4xp67`, 1,159 `BUFx2`) | r11 |
-| Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 |
-| Coverage | 90% of lines and branches | 100% and 100%, in CI and in the sign-off run | r11 |
-| Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | r11, CI |
-| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes on the final database | r11 |
-| Macro clock advance at FF (R7) | at least 60 ps, macro-input hold met | 113.5 ps extracted; macro-input hold +73.2 ps at FF | r11 |
-| Detailed route | clean | r11: 2,223 router violations after two passes, no open net; r13: 13 after five passes (2 h 56 min at 12 threads), not written | r11, r13 |
-| DRC | clean | 3,048 V6 spacing breaks in the grid's via stacks, 72 in the macro grid's stacks, 82 of the route (103 of 512 windows) | r11 |
-| LVS | clean | 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 |
-| IR drop | at most 2% per rail | not computed: 2,349 spare gates' supply pins on no net | r11 |
-| Power | | 113.6 mW at the signed-off period (84.1 mW macros, from Liberty) | r11 |
+The figures below come from commit b591516 (run r17, at global route with
+the flow's parasitic estimate) unless the row names another run; runs/README.rst
+lists every run, and doc/design_review.rst every open case.
+
+| Target | Specification | Base: measured | Run | B1 |
+|---|---|---|---|---|
+| Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
+| Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 | 3 |
+| Cells | about 50,000 | 68,745 after synthesis | r15 | not measured |
+| core_clk at SS | 943 ps | global route estimate: setup +1.0 ps, hold -2.2 ps at FF on 2 endpoints; extracted sign-off figure only from r11 (setup -18.6 ps on 239 ready paths) | r17, r11 | not run on a routed base |
+| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget | r17 | not measured |
+| Utilization with spares | 50 to 54% | 56.07% after the tree and repair | r17 | no cell added |
+| Hold cells | about 3,000 | 3,597 (3,147 `HB4xp67`, 450 `BUFx2`) | r17 | no cell added |
+| Macro clock advance at FF (R7) | at least 60 ps | 71.3 ps (104.5 ps at SS) on the estimate | r17 | clock tree kept |
+| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r17 | kept |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.09%, largest 17.9 um | r11 | 33 spares used (15 for Change A, 18 for Change B) on the development base |
+| Vt mix | SLVT at most 25% of cells | 4.3% (3,412 of 79,431) | `make check-targets` on r11 | kept |
+| Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed |
+| Coverage | 90% of lines and branches | 100% and 100% | CI | |
+| Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | CI | |
+| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes | r11 | shift simulation passes (development base) |
+| Detailed route | clean | r13: 13 violations after five passes, not written; r17 running | r13, r17 | 84 nets rerouted, no violation (development base) |
+| DRC | clean | r11: 3,048 V6 spacing breaks in the grid's via stacks (changed since), 72 in the macro grid's, 82 of the route | r11 | not run |
+| LVS | clean | r11: 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 | not run |
+| IR drop | at most 2% per rail | estimate 0.99% VDD, 1.94% VSS (after the tree, placement parasitics) | r14 | not run |
+| Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal below M1 (development base) |
+| Power | | 113.6 mW at the signed-off period (84.1 mW macros, from Liberty) | r11 | not run |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
-with eleven runs that all pass, coverage and mutants in CI, the constraints
-of both modes, placement within 5% of the period, and, in the sign-off run
-on run r11's layout, the netlist checks (size, structure, equiv, rtl,
-gatesim, crossings), placement, macros, antenna, power, corners,
-parasitics, sdc, constrained and exceptions. What is open is listed in
-signoff/pending and in doc/design_review.rst.
+with its runs, the unit benches, the B1 bench, coverage and mutants in CI,
+the constraints of both modes, and, in the sign-off run on run r11's
+layout, the netlist checks (size, structure, equiv, rtl, gatesim,
+crossings), placement, macros, antenna, power, corners, parasitics, sdc,
+constrained and exceptions. What is open is listed in signoff/pending and
+in doc/design_review.rst (L1 to L5 and FP3 among them). Release 1.0 has
+not been made: it waits for a `make signoff` from a clean checkout on a
+routed base.
 
 ## RTL freeze
 
@@ -75,8 +78,10 @@ that the encoder's ready reaches five flops a lane instead of about 160 load
 enables. Its reason is sign-off's report on run r11, where 239 of those
 paths missed setup at SS by up to 18.6 ps, and run r14, where placing the
 output registers at their pins left them up to 7.4 ps short at global route
-(design review S5, L3 and FP2). The RTL is frozen again at 5ce650c, from
-run r15 on.
+(design review S5, L3 and FP2). A second change, commit 329188d, keeps
+the head select in eight copies, because the single select missed the
+link's output budget by 17.9 ps at global route in run r15. The RTL is
+frozen again at 329188d, from run r16 on.
 
 ## Using the repository
 
@@ -88,7 +93,10 @@ run r15 on.
 | `make cases` | Regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | The flow in build/flow (flow/README.rst) |
 | `make gds` | The back end in the variant `route`: scan chains, clock tree, global and detailed route, fill and GDS (hours) |
-| `make signoff` | `make gds`, then `signoff run signoff/qmux.toml --record` and the project's own scripts on the final database: scan shift, four-state reset check, target check |
+| `make signoff` | `make gds`, then `signoff run signoff/qmux.toml --record` and the project's own scripts on the final database (scan shift, four-state reset check, target check), then the B1 respin: `make b1-synth eco-b1`, `signoff run signoff/qmux_b1.toml --record`, scan shift and reset check on the B1 netlist, the GDS XOR with its failing case, and the spare map |
+| `make eco` | The timing ECO stage on a routed variant, with sign-off's parasitics (flow/README.rst) |
+| `make eco-b1` | The B1 metal-only ECO on the base's final database, as variant `b1` |
+| `make views` | The hand-off views of base and B1: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per corner, SDC per mode (doc/integration.rst) |
 
 The tools needed are the machine's `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
