@@ -52,8 +52,8 @@ Encoder repeater channel
 
 The encoder sits across the die behind a repeater channel, and the top does not retime it.
 The 65% budget leaves 330 ps inside the block on each encoder port.
-To keep within it, each lane's output stage lies within about 20 um of its east pins, and ``encN_ready`` reaches only the stage's two valid bits, its head select, the beat pulse and the block-done flag.
-The link's data, sop, eop, bytes and tag leave through a 2:1 select behind the stage's two beat registers, and ``encN_valid`` through the same select and the port reset.
+To keep within it, each lane's output stage lies within about 20 um of its east pins, and ``encN_ready`` reaches only the stage's two valid bits, its head select and the select's eight copies, the beat pulse and the block-done flag.
+The link's data, sop, eop, bytes and tag leave through a 2:1 select behind the stage's two beat registers, each copy of the head select driving about 20 of them, and ``encN_valid`` leaves through the same select and the port reset.
 The pins are in lane order from north to south, lanes 0 and 1 on the north part of the east edge and lane 2 on the south part.
 
 An extra register stage in the channel is not allowed in the base design.
@@ -185,8 +185,9 @@ Connect the SoC grid to every strap of both nets, because the block's drop is ju
 
 The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.
 The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
-The block's own drop, and so the share of the limit that it takes, is not computed yet.
-The sign-off drop analysis of run r11 stopped because the supply pins of the 2,349 spare gates were on no net, and run r13, the only later one, stopped before the end of the detailed route.
+The block's own drop has not been signed off yet.
+An estimate on run r14's database after the clock tree, with every supply pin connected, the workload's activity and placement parasitics, gives 6.9 mV (0.99%) on VDD and 13.6 mV (1.94%) on VSS at worst, at the macro clock buffers on the rail ends of the west pair channels (Quetzal-MUX specification, section IR drop).
+Until a routed figure exists, plan for the block to take its whole 2% of each rail.
 
 The memories draw 54 mW at full rate.
 Sign-off put the block's power on the bench's workload at 113.6 mW in run r11, of which 84.1 mW is the macros' power estimated from their Liberty views alone.
