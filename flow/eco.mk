@@ -1,0 +1,69 @@
+# Quetzal-MUX timing ECO
+
+ECO_BASE ?= route
+ECO_VARIANT ?= eco
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(ECO_BASE)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/qmux/$(ECO_VARIANT)
+
+# Sign-off's parasitics of the base database: the parasitics folder of a
+# signoff run on the base variant, with its own --out
+ECO_PARASITICS ?=
+
+# Each flow corner with the sign-off corner whose parasitics it reads
+ECO_CORNERS = WC SS BC FF
+
+# The detailed route runs on 4 threads, every other step on 2. The counts
+# are fixed, so that a round repeats.
+ECO_ROUTE_CORES = 4
+ECO_CORES = 2
+
+# Hold margin (ps)
+# The repair reads sign-off's own parasitics, so the margin covers only the
+# new wires and the coupling of the rerouted nets.
+ECO_HOLD_MARGIN ?= 3
+
+ECO_MAKE = env TMPDIR=/tmp ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+  'ECO_CORNERS=$(ECO_CORNERS)' ECO_ROUTE_CORES=$(ECO_ROUTE_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: eco eco-bad
+
+# Repair, reroute and fill the base's routed database, then write the final
+# report, GDS and timing of the ECO variant. The synthesis netlist and the
+# scan order are the base's, since a round changes only buffers and sizes.
+eco:
+	@test -n "$(ECO_PARASITICS)" || { echo "eco: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }
+	@test "$(abspath $(ECO_RESULTS))" != "$(abspath $(ECO_BASE_RESULTS))" || \
+	  { echo "eco: ECO_VARIANT must differ from ECO_BASE"; exit 1; }
+	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "eco: no $(ECO_BASE_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_*
+	cp $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_MAKE) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_MAKE) NUM_CORES=$(ECO_CORES) do-6_report do-gds
+	$(MAKE) --no-print-directory route-timing BACKEND_VARIANT=$(ECO_VARIANT) BACKEND_CORES=$(ECO_CORES) TIMING_DB=6_final.odb
+	echo "after route, the flow's extraction:" >> $(ECO_REPORTS)/eco_round.txt
+	cat $(ECO_REPORTS)/qmux_6_final_summary.txt >> $(ECO_REPORTS)/eco_round.txt
+	cat $(ECO_REPORTS)/eco_round.txt
+
+# The round must stop on parasitics that miss one routed net. The first net
+# of each corner's file is left out.
+ECO_BAD = $(QMUX_ROOT_DIR)/build/ecowork/bad
+ECO_SPEF_NAMES = $(foreach pair,2 4 6 8,$(word $(pair),$(ECO_CORNERS)))
+eco-bad:
+	@test -n "$(ECO_PARASITICS)" || { echo "eco-bad: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/parasitics
+	for name in $(ECO_SPEF_NAMES); do \
+	  awk '/^\*D_NET/ && !dropped { skip = 1; dropped = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(ECO_PARASITICS)/$$name.spef > $(ECO_BAD)/parasitics/$$name.spef; \
+	  test $$(grep -c '^\*D_NET' $(ECO_BAD)/parasitics/$$name.spef) -eq \
+	    $$(( $$(grep -c '^\*D_NET' $(ECO_PARASITICS)/$$name.spef) - 1 )) || exit 1; done
+	if $(MAKE) --no-print-directory eco FLOW_WORK=$(ECO_BAD)/flow ECO_BASE_RESULTS=$(abspath $(ECO_BASE_RESULTS)) \
+	    ECO_PARASITICS=$(ECO_BAD)/parasitics > $(ECO_BAD)/eco.log 2>&1; then \
+	  echo "eco-bad: parasitics without a net passed"; exit 1; fi
+	grep 'FLW-0859.*routed nets without parasitics' $(ECO_BAD)/eco.log
+	@echo "eco-bad: parasitics without a net stopped the round, as they must"
