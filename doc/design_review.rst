@@ -108,7 +108,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The strips share the height left by the bank field by the lanes they hold: 38.07 um south (lane 2) and 76.38 um north (lanes 0 and 1), so the bank field moves 19.17 um south. Each lane's encoder pins lie beside its own strip, and the west control pins face the central channel (``flow/strips.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``). The floorplan check holds lanes 0 and 1 above the bank field and lane 2 below it.
      - Run r14 at global route against r13: squares over 70% cell area (``flow/density_squares.tcl``), the register map (``flow/module_map.tcl``), the layout picture, and the first detailed route pass. Floorplan check with lane 2's pins moved (``make floorplan-check-bad-pins``).
-     - open: in runs r14 to r17 lane 2's packer fills the east half of the south strip and part of the central channel, but the west half of the south strip and the north-west corner still hold almost no cells; at global route 19 of 377 squares are over 70% in r17 (r13: 18 of 379). The detailed route of r17 gives the first pass's count
+     - open: in runs r14 to r17 lane 2's packer fills the east half of the south strip and part of the central channel, but the west half of the south strip and the north-west corner still hold almost no cells; at global route 19 of 377 squares are over 70% in r17 (r13: 18 of 379), and the first detailed route pass left 27,868 violations in 45.6 minutes (r13: 28,961 in 51 minutes), most of them on M2 as before
    * - L2
      - The macros were clocked 113.5 ps ahead of their issue registers at FF (run r11), where R7 needs 60 ps, and the bank read registers behind their read gates up to 270 ps after the macros at SS (run r13, after the tree), so every read data bit needed delay cells at SS (1,159 in r11). After the tree, hold missed on 3,725 endpoints (r13), because the gated branches were balanced coarsely against the free ones, and the hold repair then fixed the tree's skew with 4,316 delay cells against about 3,000 planned, which took utilization with spares to 55.7% against 52%.
      - high

@@ -181,12 +181,12 @@ utilization of the core by all cells and macros.
    * - `r17 <r17_read_columns.rst>`_
      - 2026-12-21
      - b591516
-     - detailed route started
+     - detailed route: 3,407 violations after two passes, stopped in the third (no routed database)
      - +1.0 (global route)
      - 0 (global route)
      - -2.2 (global route, FF)
      - 0 (global route)
-     - not yet routed
+     - 3,407 (router, after two passes)
      - 56.07%
 
 Sign-off record

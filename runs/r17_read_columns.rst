@@ -78,10 +78,40 @@ strip and the north-west corner still hold almost no cells.
 .. image:: r17_grt_modules.png
    :alt: Registers coloured by module after global routing
 
+Detailed route
+--------------
+
+The detailed route ran with the committed settings (at most 10 passes, 12
+threads), beside a CI run for its first 40 minutes. Pin access and track
+assignment took about 4 minutes, and the first pass 45.6 minutes, with
+27,868 violations (r13: 28,961 in 51 minutes; r11: 28,096), at a peak of
+32.4 GB::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    307      0    323      0     31      0     16      0
+  EOL                  0   1170      0    227      0    142      0     16      0     18      0      2
+  Metal Spacing      220    637      0   1679      0    363      0    229      0    293      0      8
+  Recheck             22   4927      0   2977      0    646      0    119      0      8      0      1
+  Short                0   2676    122   1380     10    223     28    170      1     48     12     12
+  eolKeepOut           0   7125      0    898      0    610      0     78      0     65      0     29
+
+Most violations are on M2 (end-of-line keep-outs, shorts and rechecks),
+as in r13, so the floorplan change reduced the first pass's count by only
+4%.
+The second pass took 58.8 minutes and left 3,407 violations (r13: 3,445),
+at a peak of 36.4 GB, 915 of them end-of-line keep-outs on M2 and 581
+metal spacing and 495 shorts on M3. The third pass was running when this
+record was written, and the session's end stopped the route there, so r17
+has no routed database, no sign-off run and no B1 ECO on a routed base.
+Its next run continues from its global-route database, which the build
+folder keeps.
+
 Verdict at global route
 -----------------------
 
 r17 is at least as good as r13 on setup, hold, hold cells and congestion,
 one 10 um square more is over 70%, and utilization is 0.42 points higher,
 which the RTL's added registers explain. The detailed route was started on
-it with those two exceptions noted here.
+it with those two exceptions noted here. Its first two passes came out
+within 4% and 1% of r13's counts, so the floorplan change has not yet
+shortened the route.

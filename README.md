@@ -25,8 +25,8 @@ only whole sign-off run so far is run r11's (SIGNOFF FAIL, every miss in
 signoff/pending). Since then runs r13 to r17 have changed the floorplan,
 the output stage (an RTL change, see below), the macro clock branch and the
 place of the bank read registers. Run r17 is the first since r13 to reach
-the detailed route, which was still running when these figures were
-written; it has no routed database yet. The B1 scripts have been tried only
+the detailed route: its first two passes left 27,868 and 3,407 violations,
+about as many as r13's, and it has no routed database yet. The B1 scripts have been tried only
 on a development base without a detailed route.
 
 The figures below come from commit b591516 (run r17, at global route with
@@ -50,7 +50,7 @@ lists every run, and doc/design_review.rst every open case.
 | Coverage | 90% of lines and branches | 100% and 100% | CI | |
 | Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | CI | |
 | Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes | r11 | shift simulation passes (development base) |
-| Detailed route | clean | r13: 13 violations after five passes, not written; r17 running | r13, r17 | 84 nets rerouted, no violation (development base) |
+| Detailed route | clean | r13: 13 violations after five passes, not written; r17: 3,407 after two passes, not written | r13, r17 | 84 nets rerouted, no violation (development base) |
 | DRC | clean | r11: 3,048 V6 spacing breaks in the grid's via stacks (changed since), 72 in the macro grid's, 82 of the route | r11 | not run |
 | LVS | clean | r11: 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 | not run |
 | IR drop | at most 2% per rail | estimate 0.99% VDD, 1.94% VSS (after the tree, placement parasitics) | r14 | not run |
