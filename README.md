@@ -48,7 +48,7 @@ lists every run, and doc/design_review.rst every open case.
 | Vt mix | SLVT at most 25% of cells | 4.3% (3,412 of 79,431) | `make check-targets` on r11 | kept |
 | Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed |
 | Coverage | 90% of lines and branches | 100% and 100% | CI | |
-| Mutants | 26 of 30 and 14 of 20 caught | 93% and 100%; survivors listed in tb/README.rst | CI | |
+| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, and CI | |
 | Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes | r11 | shift simulation passes (development base) |
 | Detailed route | clean | r13: 13 violations after five passes, not written; r17: 3,407 after two passes, not written | r13, r17 | 84 nets rerouted, no violation (development base) |
 | DRC | clean | r11: 3,048 V6 spacing breaks in the grid's via stacks (changed since), 72 in the macro grid's, 82 of the route | r11 | not run |
