@@ -188,6 +188,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 3,407 (router, after two passes)
      - 56.07%
+   * - `r19 <r19_pin_edges.rst>`_
+     - 2026-12-21
+     - ef4272c + ``r19_pin_edges.diff``
+     - global route (encoder pins on three edges, not adopted)
+     - +0.8 (global route)
+     - 0 (global route)
+     - +1.4 (global route, FF)
+     - 0 (global route)
+     - not routed
+     - 56.38%
 
 Sign-off record
 ---------------
