@@ -188,6 +188,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 3,407 (router, after two passes)
      - 56.07%
+   * - `r18 <r18_first_route.rst>`_
+     - 2026-12-21
+     - ef4272c
+     - GDS and sign-off (SIGNOFF FAIL), B1 on it
+     - +10.4 (sign-off, SS)
+     - 0 (sign-off)
+     - -4.2 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 56.07%
    * - `r19 <r19_pin_edges.rst>`_
      - 2026-12-21
      - ef4272c + ``r19_pin_edges.diff``
@@ -205,7 +215,8 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-It comes from run r11.
+Its ``qmux`` rows come from run r18 and its ``qmux_b1`` rows from r18's B1
+respin (``signoff run signoff/qmux_b1.toml --record``).
 
 Checking the floorplan
 ----------------------
