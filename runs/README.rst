@@ -208,6 +208,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - not routed
      - 56.38%
+   * - `r20 <r20_trunk_step.rst>`_
+     - 2026-12-21
+     - ef4272c + ``r19_pin_edges.diff`` + ``r20_trunk_step.diff``
+     - global route (finer trunk step, not adopted)
+     - +1.0 (global route)
+     - 0 (global route)
+     - -0.4 (global route, FF)
+     - 0 (global route)
+     - not routed
+     - 56.32%
 
 Sign-off record
 ---------------
