@@ -36,7 +36,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The clock-gate wrapper ORs the synchronized reset into every enable, as built. Control bits are never placed in a gated data group.
      - Gate-level bench runs from random and all-ones flop states. Four-state Icarus run with no control output unknown after reset.
-     - open: the four-state Icarus run on the synthesized netlist passes (``make xcheck``, in CI); sign-off's gate-level runs wait for the final netlist
+     - covered for run r18: sign-off's gate-level runs (``gatesim``, 22 of 22) pass on the routed netlist, and the four-state run passes on the netlist of its scan shift simulation (``make xcheck``, also in CI on the synthesized netlist). The final layout's run is r21
    * - R4
      - The ready and valid outputs were flops with synchronous reset. At the first edge of reset a grant or DMA beat completed its handshake and was then discarded, and ``enc0_valid`` stayed high into reset.
      - high
@@ -60,7 +60,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The advance is set at FF: at least 60 ps there, about 115 ps at SS. The pair channels keep room for one hold buffer per macro input until FF hold is shown.
      - First clock tree run (FF hold on macro inputs). Sign-off timing at FF.
-     - open: the macro branch changes from run r14 on (L2), which must show the advance and the FF hold again. In run r11 the macros were clocked at least 113.5 ps ahead of their issue registers at FF with the extracted parasitics of the routed layout (``make check-targets``), and hold on every macro input passes at FF: +65.0 ps after the tree, +72.1 ps at global route, +73.2 ps extracted, and no macro input is among the sign-off run's hold misses at FF. The advance costs hold on the read data at SS (S4)
+     - covered for run r18: the macros lead their issue registers by 75.9 ps at FF and 105.6 ps at SS (flow extraction of the routed layout), and no macro input is among the sign-off run's hold misses at FF. The advance costs hold on the read data at SS (S4)
    * - R8
      - The bank field (two rows of 84 um macros and a channel, about 190 um) was drawn in the middle third of a 284 um die (95 um), and the address pins of the north row faced away from the arbiter cluster.
      - medium
@@ -72,7 +72,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The flow's constraints leave ``scan_en`` free, so hold repair covers the shift paths. The outline reserves room for about 3,000 hold buffers. The sign-off shift mode holds ``scan_en`` at 1 (S1).
      - Sign-off shift mode at FF after routing. Scan shift simulation through every chain.
-     - open: the flow's constraints leave scan_en free, the chains are reordered along the clock leaves after the tree, and the scan shift simulation passes all eight chains on the global-route database of run r11 (``make scan-shift``); hold after the tree took 4,584 cells, over the 3,000 budgeted; the sign-off shift mode at FF after routing has not run
+     - open: in run r18 the sign-off shift mode at FF after routing misses hold on three endpoints by up to 4.2 ps, two of them scan inputs (a spare flop's and a DMA staging flop's, 1.1 and 0.3 ps) and one the DMA staging data that the functional mode also misses; the scan shift simulation passes all eight chains on the routed netlist. The hold cells after the tree and repair are 3,597 (r18), over the 3,000 budgeted
    * - S1
      - The sign-off shift mode held ``scan_en`` at 1, which was thought to leave the clock-gated flops without a clock in OpenSTA, so that a hold miss between two gated flops in a chain would not be reported.
      - high
@@ -108,31 +108,31 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The strips share the height left by the bank field by the lanes they hold: 38.07 um south (lane 2) and 76.38 um north (lanes 0 and 1), so the bank field moves 19.17 um south. Each lane's encoder pins lie beside its own strip, and the west control pins face the central channel (``flow/strips.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``). The floorplan check holds lanes 0 and 1 above the bank field and lane 2 below it.
      - Run r14 at global route against r13: squares over 70% cell area (``flow/density_squares.tcl``), the register map (``flow/module_map.tcl``), the layout picture, and the first detailed route pass. Floorplan check with lane 2's pins moved (``make floorplan-check-bad-pins``).
-     - open: in runs r14 to r17 lane 2's packer fills the east half of the south strip and part of the central channel, but the west half of the south strip and the north-west corner still hold almost no cells; at global route 19 of 377 squares are over 70% in r17 (r13: 18 of 379), and the first detailed route pass left 27,868 violations in 45.6 minutes (r13: 28,961 in 51 minutes), most of them on M2 as before
+     - open: in runs r14 to r18 lane 2's packer fills the east half of the south strip and part of the central channel, and the west half of the south strip and the north-west corner hold almost no cells (19 of 377 squares over 70% at global route in r17 and r18, r13: 18 of 379). The detailed route nevertheless finished clean in 64 minutes in run r18, on an idle machine. Runs r19 and r20 put lane 0's encoder pins on the north edge and lane 2's on the south edge: the lanes then filled both empty areas (15 to 17 squares over 70%), but the hold cells rose to 4,254 to 4,522 against r17's 3,597, so neither was routed
    * - L2
      - The macros were clocked 113.5 ps ahead of their issue registers at FF (run r11), where R7 needs 60 ps, and the bank read registers behind their read gates up to 270 ps after the macros at SS (run r13, after the tree), so every read data bit needed delay cells at SS (1,159 in r11). After the tree, hold missed on 3,725 endpoints (r13), because the gated branches were balanced coarsely against the free ones, and the hold repair then fixed the tree's skew with 4,316 delay cells against about 3,000 planned, which took utilization with spares to 55.7% against 52%.
      - high
      - The macro branch is built from the register tree's buffer, with a trunk in the central channel that the flow lengthens while the least advance at FF stays at 75 ps or more on its estimate (``flow/post_cts.tcl``). The tree builder balances the gated branches by level (``-balance_levels``).
      - Run r14 after the tree and at global route: hold cells by type, utilization with spares, macro clock advance at SS and FF, the read registers' lag, macro input hold at FF. Sign-off timing at FF and SS.
-     - open: with the read registers in columns beside their banks and each read gate on its macro's clock buffer (run r17), the hold cells fell to 3,597 at global route (r13: 4,316) and the read registers follow their macros by 112.6 ps at FF and 196.9 ps at SS; the macro clock advance is 71.3 ps at FF and 104.5 ps at SS. Utilization with spares is 56.07%, above the 50 to 54% window, about half a point of it from the output stage of L3. Attempts: the trunk on the macro branch (r14, r15), read gates on the macro branch alone (r16: 6,685 hold cells, the registers then sat beside the crossbar), and the columns (r17)
+     - open: with the read registers in columns beside their banks and each read gate on its macro's clock buffer (runs r17 and r18), the hold cells are 3,597 (r13: 4,316) and the read registers follow their macros by 109.5 ps at FF and 185.9 ps at SS on the routed layout of r18; the macro clock advance is 75.9 ps at FF and 105.6 ps at SS there. Utilization with spares is 56.07% (r18, the target check on the routed database), above the 50 to 54% window, about half a point of it from the output stage of L3. Attempts: the trunk on the macro branch (r14, r15), read gates on the macro branch alone (r16: 6,685 hold cells), the columns (r17, r18), and a finer trunk step with the pins of L1 (r20: 4,254 hold cells)
    * - L3
      - The encoder ready (S5) reaches about 160 output register enables a lane, and 239 of them missed setup by up to 18.6 ps at SS in sign-off (run r11), one through a 102 ps delay cell on ``enc2_ready``. The port budgets count from the register nearest the mean clock arrival, and the output registers' clock edges were 63 to 83 ps after that register's early edge at FF (run r13, after the tree, on-chip variation included), so the short path from ``enc2_ready`` to lane 2's valid register got the delay cell. Lanes 1 and 2 also had their output stages away from the middle of their pins.
      - medium
      - First the output stages were placed beside their own strips with the pins (L1), and the flow budgeted the ready 25 ps later than the specification. Run r14 left the ready paths up to 7.4 ps short of the specification's budget at global route (32.4 ps with the flow's margin), so placement alone does not fix them. Each packer now has an output stage of two beat registers read in turn through a head select (``rtl/qmux_packer.sv``). The beat registers load from the buffer whenever their turn comes and they are empty, so the ready reaches only five flops a lane: the two valid bits, the head select, the beat pulse and the block-done flag.
      - Bench, coverage and mutants on the changed RTL, the B1 bench, and the lane unit bench with new checks on the link (no bubble while ready, a stalled beat held, ready patterns, the credit rule, reset on a stalled beat), each seen failing on a planted fault. Run r15 at global route: setup and hold on the ready paths and on the encoder outputs (at least 20 ps of setup slack wanted). Sign-off timing at SS and FF.
-     - open: the bench (15 of 15), coverage, mutants and the lane unit bench pass on the changed RTL, with the bench figure unchanged at 14.06 bytes per cycle a lane. At global route in run r17 the ready paths keep 26 to 28 ps of setup slack on the specification's budget (1.4 to 2.8 ps with the flow's 25 ps) and the encoder outputs 6.2 ps or more. Hold on lane 2's head select copies misses by 2.2 ps at FF: the ready's hold window is narrowed by on-chip variation on the clock paths to the lane's output stage and to the budget's reference register, which share nothing below the root
+     - covered (run r18): in sign-off on the extracted layout, setup is met at every corner in both modes (worst +10.4 ps at SS, not on a ready path) and no ready or encoder output path misses hold. Lane 2's encoder outputs keep +24.1 ps at SS. The bench, coverage, mutants and the lane unit bench pass on the changed RTL, with the bench figure unchanged at 14.06 bytes per cycle a lane
    * - L4
      - 46 pins missed the 320 ps slew limit at SS in sign-off (run r11), on the DMA input data, where one inverter drove each bit to the staging registers of all four bank pairs. The clock slew at TT reached 91 ps (limit 60) on 7 bank read registers, whose registers the packers had pulled 35 um and more away from their bank (run r13 register map).
      - medium
      - Each DMA data bit gets one buffer for its loads in the north bank row and one for the south row, at the centre of its loads, before the resizer (``flow/fanout_trees.tcl``). With the packers moved out of the bank field (L1), the bank read registers stay beside their bank, so the read gate's branch stays short.
      - Run r14 electrical report at global route. Sign-off slew and clock slew checks.
-     - open: the flow's electrical report at global route lists no slew or capacitance miss in runs r15 to r17, and the bank read registers now stand beside their banks (r17); sign-off's electrical and clocks checks need the routed layout
+     - open: the clock slew passes in sign-off in run r18. 17 pins are still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. The timing ECO round repairs them from run r21 on
    * - L5
      - Static IR drop was never computed: the spare gates of run r11 had no supply connection, and the M9 pitch and via stacks were not derived from the current.
      - medium
      - The supply of every cell is connected before the detailed route (``flow/supplies.tcl``). The grid is derived from the current in the specification's Power grid section.
      - Sign-off grid and ir checks.
-     - open: an estimate on run r14's database after the tree, with every supply pin connected, gives 0.99% on VDD and 1.94% on VSS at the macro clock buffers on the rail ends of the west pair channels (specification, section IR drop); sign-off's power and ir checks need the routed database
+     - open: sign-off's drop on run r18's routed layout is 2.40% on VDD and 2.21% on VSS, at clock cells on rail ends in the pair channels up to 10 um from their stack (specification, section IR drop). The M9 straps stand 5.4 um apart for each net from run r21 on
    * - FP1
      - The change for L1 to L4 (strips, pins, DMA repeaters, macro clock branch, tree balancing, the flow's ready budget) was reviewed against the requirements and the specification before its run, by a reviewer who had no part in it. Verdict: accept with changes. Two faults would have stopped the run: the macro rows were split at the die's middle, which now lies in the north row, so every macro counted as south and the clock tree step would have failed; and the trunk loop could stop below R7's 60 ps.
      - high
@@ -152,7 +152,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The specification's wording on the enable, on the column being held and on the IR drop at the channel ends was corrected. The branch rebuild now stops unless a gate clocks exactly its 128 registers and removes the emptied clock nets, and the floorplan check's failing case requires the read register rule's own failure. Left for the next placement: a stronger gate or a buffer at its output, spare groups kept off the columns (detailed placement moved 697 registers by up to 2.27 um around 60 spares), the read register rule on the legalized stages, and the row search by row segment.
      - Run r17 after the detailed route; the next run from placement.
-     - open
+     - open: the items left for the next placement (a stronger read gate, spares off the columns, the rule on legalized stages, the row search by segment) have not been acted on; runs r18 and r21 place as r17 did
 
 Two points were noted without a fault.
 With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.

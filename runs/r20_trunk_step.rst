@@ -9,7 +9,7 @@ about 72 ps, below the flow's 75 ps floor. Any further trunk buffer costs
 9.6 ps or more at FF, so the change instead tries each smaller ``BUF`` in
 place of the last trunk buffer and keeps the one that leaves the least
 advance at or above the floor. It chose ``BUFx3`` (``FLW-0830``: 75.6 ps at
-FF at the tree step). The run used 3 threads beside run r18's sign-off and B1 respin, to
+FF at the tree step). The run used 3 threads beside run r18's route and sign-off, to
 the end of global-route timing (29 minutes). The floorplan check with the
 r19 rules passed on its global placement. No detailed route was made.
 
