@@ -13,9 +13,9 @@ ECO_PARASITICS ?=
 # Each flow corner with the sign-off corner whose parasitics it reads
 ECO_CORNERS = WC SS BC FF
 
-# The detailed route runs on 4 threads, every other step on 2. The counts
+# The detailed route runs on 12 threads, every other step on 2. The counts
 # are fixed, so that a round repeats.
-ECO_ROUTE_CORES = 4
+ECO_ROUTE_CORES = 12
 ECO_CORES = 2
 
 # Hold margin (ps)

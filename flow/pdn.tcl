@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: M1 and M2 rails under M9 straps, which are the block's supply
 # pins. M8 runs along the rails, so it is used only over the macros, where a
 # strap cannot cut a rail off from its via stacks.
+# The straps stand 5.4 um apart for each net. At 10.8 um the rails that end
+# at a macro were fed from one side up to 10 um away, and the clock buffers
+# there dropped 2.40% on VDD and 2.21% on VSS (run r18, sign-off).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 5.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 2.3 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 

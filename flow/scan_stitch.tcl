@@ -90,6 +90,17 @@ foreach inst $order {
   }
 }
 set cfg_count [llength $cfg_flops]
+
+# keep a synchronizer's first stage off the end of the cfg_clk flops
+# The lockup latch follows the last of them, and sign-off's crossing check
+# allows a first stage to feed nothing but its second stage and the next
+# flop of the chain (run r18: cfg_chain.first_stage fed scan_lockup_0).
+set last [expr {$cfg_count - 1}]
+while {$last > 0 && [string match *first_stage* [[lindex $cfg_flops $last] getName]]} {
+  set cfg_flops [lreplace $cfg_flops [expr {$last - 1}] $last \
+    [lindex $cfg_flops $last] [lindex $cfg_flops [expr {$last - 1}]]]
+  incr last -1
+}
 if {$cfg_count > 0} {
   for {set chain 0} {[lindex $starts [expr {$chain + 1}]] <= $first_cfg} {incr chain} {}
   set low [expr {[lindex $starts $chain] + 1}]
@@ -116,6 +127,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # find the scan ports
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set output_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set cfg_clock_net [[$block findBTerm cfg_clk] getNet]
 proc scan_port {block name} {
   set bterm [$block findBTerm $name]
@@ -178,13 +190,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_clock $clock
   }
 
-  # drive the scan output from the tail in place of its tie
+  # drive the scan output from the tail through a buffer, in place of its tie
+  # The port buffers are made before the chains exist, so a chain whose
+  # tail also drives logic met its port with no buffer between (run r18:
+  # scan_out[1] and scan_out[2]).
   set output [scan_port $block "scan_out\[$chain\]"]
   set old_net [$output getNet]
   if {$old_net ne "NULL"} {
     $output disconnect
     lappend tie_nets $old_net
   }
+  set buffer [odb::dbInst_create $block $output_buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm Y] connect $net
+  lassign [[lindex [lindex $chains $chain] end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   $output connect $net
   utl::info FLW 803 "scan chain $chain: [llength [lindex $chains $chain]] flops, tail [[lindex [lindex $chains $chain] end] getName]"
 }
