@@ -85,25 +85,25 @@ include eco/b1.mk tb/b1_bench.mk
 # Sign-off from a clean checkout: the flow to GDS, one timing ECO round on
 # sign-off's own parasitics, the command in every mode and the project's own
 # scripts. It takes hours, so CI leaves it out.
+# The round's variant is the final base. If the round fails, the target
+# signs off the routed variant instead and fails at the end. The B1 respin
+# follows on the final base. Every step after the round runs even where an
+# earlier one fails, and the target fails at the end if any did.
 ROUTE_PARASITICS = build/signoff/route_parasitics
-FINAL_VARIANT = eco
-FINAL_RESULTS = build/flow/results/asap7/qmux/$(FINAL_VARIANT)
-FINAL_REPORTS = build/flow/reports/asap7/qmux/$(FINAL_VARIANT)
-# The B1 respin follows on the base's final database. Every step after the
-# ECO runs even where an earlier one fails, and the target fails at the end
-# if any did.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTE_PARASITICS)
-	$(MAKE) eco ECO_BASE=route ECO_VARIANT=$(FINAL_VARIANT) ECO_PARASITICS=$(ROUTE_PARASITICS)/parasitics
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) --record || status=1; \
-	$(MAKE) scan-shift DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	status=0; final=eco; \
+	$(MAKE) eco ECO_BASE=route ECO_VARIANT=eco ECO_PARASITICS=$(ROUTE_PARASITICS)/parasitics || \
+	  { echo "signoff: the ECO round failed, so the routed variant is signed off"; final=route; status=1; }; \
+	results=build/flow/results/asap7/qmux/$$final; reports=build/flow/reports/asap7/qmux/$$final; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$$final --record || status=1; \
+	$(MAKE) scan-shift DB=$$results/6_final.odb || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(CURDIR)/build/scan_shift/netlist.v || status=1; \
-	$(MAKE) check-targets CHECK_TARGETS_DB=$(FINAL_RESULTS)/6_final.odb CHECK_TARGETS_STAGE=route \
-	  CHECK_TARGETS_SDC=constraints/qmux_func.sdc CHECK_TARGETS_SPEF=$(FINAL_REPORTS)/qmux_6_final.spef || status=1; \
-	$(MAKE) b1-synth eco-b1 B1_BASE_VARIANT=$(FINAL_VARIANT) || exit 1; \
-	signoff run signoff/qmux_b1.toml -D base=$(FINAL_VARIANT) --record || status=1; \
-	$(MAKE) b1-scan-shift b1-xcheck gds-xor gds-xor-bad spare-map B1_BASE_VARIANT=$(FINAL_VARIANT) || status=1; \
+	$(MAKE) check-targets CHECK_TARGETS_DB=$$results/6_final.odb CHECK_TARGETS_STAGE=route \
+	  CHECK_TARGETS_SDC=constraints/qmux_func.sdc CHECK_TARGETS_SPEF=$$reports/qmux_6_final.spef || status=1; \
+	$(MAKE) b1-synth eco-b1 B1_BASE_VARIANT=$$final || exit 1; \
+	signoff run signoff/qmux_b1.toml -D base=$$final --record || status=1; \
+	$(MAKE) b1-scan-shift b1-xcheck gds-xor gds-xor-bad spare-map B1_BASE_VARIANT=$$final || status=1; \
 	exit $$status
 
 # the floorplan check must fail on settings with the wrong top layer

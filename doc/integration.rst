@@ -161,7 +161,7 @@ Power
 =====
 
 The block's supply pins are the M9 straps of its power mesh, and M8 and M9 carry power only.
-The straps are 0.4 um wide and run from south to north, with ``VDD`` and ``VSS`` alternating every 5.4 um (run r11):
+The straps are 0.4 um wide and run from south to north, with ``VDD`` and ``VSS`` alternating every 2.7 um (from run r21 on; run r18 and earlier had half as many):
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +172,14 @@ The straps are 0.4 um wide and run from south to north, with ``VDD`` and ``VSS``
      - West edges, x (um)
      - Extent, y (um)
    * - ``VDD``
-     - 14
-     - 9.36 to 149.76, every 10.8
+     - 28
+     - 6.66 to 152.46, every 5.4
      - 2.151 to 308.889
    * - ``VSS``
-     - 14
-     - 3.96 to 144.36, every 10.8
+     - 28
+     - 3.96 to 149.76, every 5.4
      - 2.120 to 308.920
 
-Each net also has two short straps beside the two list memories, ``VDD`` at x = 124.236 um and ``VSS`` at x = 147.676 um, both over y = 100 to 145 um and 166 to 211 um.
 Connect the SoC grid to every strap of both nets, because the block's drop is judged with the grid fed at each of its M9 pins.
 
 The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.

@@ -616,7 +616,7 @@ The sign-off power check extracts the parasitics of the routed wires, so it cann
 Before the tree (r14 after placement) the worst drop was 4.4 mV on VDD and 4.5 mV on VSS.
 The tree's buffers at the ends of the channel rows tripled the VSS figure.
 
-The block's supply pins are the M9 straps, 0.4 um wide at a pitch of 10.8 um for each net, and sign-off holds each net at the supply along all of its pin shapes.
+The block's supply pins are the M9 straps, 0.4 um wide at a pitch of 5.4 um for each net (10.8 um up to run r18), and sign-off holds each net at the supply along all of its pin shapes.
 The straps therefore carry almost no current along their length, and the whole drop lies between a strap and the pins below it.
 Note that the top level's feed points add their own drop to these figures.
 
@@ -645,6 +645,12 @@ The macro clock buffers at the other three ends of the west pair channels read 9
 Of the 6.9 mV on VDD at the macro clock buffer of bank 3, 5.8 mV lies in the rail.
 A cell that draws a current I at a rail end L um from its stack adds I x 27.9 ohm x L, so the 10.8 um pitch meets the limit with only 0.4 mV to spare at the VSS rail ends of the west pair channels.
 Every cell that the route adds there, and the capacitance of the routed clock wires, counts against that margin first.
+
+The routed layout of run r18, still at the 10.8 um pitch, dropped 16.8 mV (2.40%) on VDD at a clock tree load cell (102.4, 182.3 um) and 15.5 mV (2.21%) on VSS at a clock buffer (46.2, 227.3 um) in sign-off, both at rail ends in the pair channels.
+The cells and clock wires that the route added there took more than the 0.4 mV of margin.
+The straps therefore stand 5.4 um apart for each net from run r21 on, which roughly halves the length of every rail end.
+In the west pair channels the VSS rail ends are then 2.8 and 4.8 um from their stacks, and in the east pair channels the VDD rail ends are 0.1 and 4.2 um from theirs.
+The figures of the 10.8 um grid above (stack count, rail segments and currents) are not repeated for it.
 
 Verification
 ============
