@@ -86,7 +86,11 @@ if {$::env(ECO_B1_STEP) eq "route"} {
   }
   utl::info FLW 918 "holding $held nets with $held_shapes wire shapes, routing [llength $rerouted]"
 
+  # keep to the block's signal layers
+  # Read from LEF and DEF alone, the router has no layer limits, and on run
+  # r18 it took four changed nets up to M8.
   detailed_route -droute_end_iter $::env(ECO_B1_ROUTE_END_ITERATION) -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/6_eco_b1_drc.rpt
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_b1_antennas.log
 
