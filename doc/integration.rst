@@ -229,8 +229,8 @@ The sign-off shift mode times the block in this state, with ``scan_en`` held at 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the final database of each back-end variant in ``VIEWS_VARIANTS``, which are ``route`` (base) and ``b1`` unless you name others.
-A variant without a final database stops the target with an error, so to build base alone you give ``VIEWS_VARIANTS=route``.
+``make views`` builds the hand-off views from the final database of each back-end variant in ``VIEWS_VARIANTS``, which are ``eco`` (the base after its timing ECO round) and ``b1`` unless you name others.
+A variant without a final database stops the target with an error, so to build base alone you give ``VIEWS_VARIANTS=eco``.
 The views go to ``build/views/VARIANT``, and the logs and run-time copies to ``build/viewswork/VARIANT``.
 Each OpenROAD step runs in a session of its own on two threads, with its script in ``flow/views``.
 For base, on the layout of run r11, the whole target took 15 minutes.

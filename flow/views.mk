@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 
-VIEWS_VARIANTS ?= route b1
+VIEWS_VARIANTS ?= eco b1
 VIEWS_DIR = $(QMUX_ROOT_DIR)/build/views
 VIEWS_WORK = $(QMUX_ROOT_DIR)/build/viewswork
 VIEWS_FLOW = $(QMUX_FLOW_DIR)/views
@@ -22,7 +22,7 @@ views: $(addprefix views-,$(VIEWS_VARIANTS))
 views-%:
 	@for name in 6_final.odb 6_final.gds; do \
 	  test -s $(FLOW_WORK)/results/asap7/qmux/$*/$$name || { \
-	    echo "views: variant $* has no $$name in $(FLOW_WORK)/results/asap7/qmux/$* (VIEWS_VARIANTS=route builds base alone)"; \
+	    echo "views: variant $* has no $$name in $(FLOW_WORK)/results/asap7/qmux/$* (VIEWS_VARIANTS=eco builds the final base alone)"; \
 	    exit 1; }; done
 	@echo "views: variant $*"
 	$(MAKE) --no-print-directory -j1 VIEWS_VARIANT=$* views-files
@@ -136,10 +136,10 @@ views-check:
 
 # The check must fail on a set with one view missing and one empty
 views-check-bad:
-	$(MAKE) --no-print-directory views-check VIEWS_VARIANTS=route
+	$(MAKE) --no-print-directory views-check VIEWS_VARIANTS=$(firstword $(VIEWS_VARIANTS))
 	rm -rf $(VIEWS_WORK)/bad && mkdir -p $(VIEWS_WORK)/bad
 	for view in $(filter-out qmux_TT.lib qmux_shift.sdc,$(VIEWS_FILES)); do \
-	  ln -s $(VIEWS_DIR)/route/$$view $(VIEWS_WORK)/bad/$$view; done
+	  ln -s $(VIEWS_DIR)/$(firstword $(VIEWS_VARIANTS))/$$view $(VIEWS_WORK)/bad/$$view; done
 	touch $(VIEWS_WORK)/bad/qmux_shift.sdc
 	@if ($(call views_check,$(VIEWS_WORK)/bad)) > $(VIEWS_WORK)/bad.log; then \
 	  cat $(VIEWS_WORK)/bad.log; echo "views-check-bad: the damaged set passed"; exit 1; fi

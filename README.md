@@ -93,7 +93,7 @@ frozen again at 329188d, from run r16 on.
 | `make cases` | Regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | The flow in build/flow (flow/README.rst) |
 | `make gds` | The back end in the variant `route`: scan chains, clock tree, global and detailed route, fill and GDS (hours) |
-| `make signoff` | `make gds`, then `signoff run signoff/qmux.toml --record` and the project's own scripts on the final database (scan shift, four-state reset check, target check), then the B1 respin: `make b1-synth eco-b1`, `signoff run signoff/qmux_b1.toml --record`, scan shift and reset check on the B1 netlist, the GDS XOR with its failing case, and the spare map |
+| `make signoff` | `make gds`, then sign-off's extraction of the routed variant, one timing ECO round on it (variant `eco`, the final base; the routed variant if the round fails), `signoff run signoff/qmux.toml --record` and the project's own scripts on the final base (scan shift, four-state reset check, target check), then the B1 respin on it: `make b1-synth eco-b1`, `signoff run signoff/qmux_b1.toml --record`, scan shift and reset check on the B1 netlist, the GDS XOR with its failing case, and the spare map |
 | `make eco` | The timing ECO stage on a routed variant, with sign-off's parasitics (flow/README.rst) |
 | `make eco-b1` | The B1 metal-only ECO on the base's final database, as variant `b1` |
 | `make views` | The hand-off views of base and B1: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per corner, SDC per mode (doc/integration.rst) |
