@@ -8,65 +8,74 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r17_grt_layout.png" alt="Cell density of run r17 after global routing" width="200">
+<img src="runs/r18_final_layout.png" alt="Cell density of run r18's routed layout" width="200">
 
-Cell density of run r17 after global routing: the eight banks in facing
-pairs with their read registers in columns beside them, the list macros
-east of them, lanes 0 and 1 in the north strip and lane 2 in the south. No
-base has been signed off yet, so this is the latest placed and globally
-routed block, not a signed-off layout.
+Cell density of run r18's routed layout: the eight banks in facing pairs
+with their read registers in columns beside them, the list macros east of
+them, lanes 0 and 1 in the north strip and lane 2 in the south. The layout
+is routed and drawn, but not signed off.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow from RTL to GDS are in place, and so are the B1
-respin's patch, bench, ECO stage, sign-off configuration and GDS XOR. The
-only whole sign-off run so far is run r11's (SIGNOFF FAIL, every miss in
-signoff/pending). Since then runs r13 to r17 have changed the floorplan,
-the output stage (an RTL change, see below), the macro clock branch and the
-place of the bank read registers. Run r17 is the first since r13 to reach
-the detailed route: its first two passes left 27,868 and 3,407 violations,
-about as many as r13's, and it has no routed database yet. The B1 scripts have been tried only
-on a development base without a detailed route.
+The block is **not signed off**, and release 1.0 has not been made. Run r18
+(`make signoff` from an empty build folder at commit ef4272c) is the first
+whole route and sign-off since r11: the detailed route finished clean in 64
+minutes, setup is met at every corner with sign-off's parasitics, and
+routing, DRC and LVS pass. Its verdict is SIGNOFF FAIL on five misses, each
+listed below with its cause in runs/r18_first_route.rst. Run r21 carries
+the fixes for four of them (the strap pitch, the scan output buffers, the
+synchronizer's place in the scan chain and a timing ECO round in
+`make signoff`), and its record gives how far it got. The port skew has
+not been attempted yet. B1 has been made on r18's routed base, where its
+metal-only checks pass and its own setup, routing and DRC misses remain.
 
-The figures below come from commit b591516 (run r17, at global route with
-the flow's parasitic estimate) unless the row names another run; runs/README.rst
-lists every run, and doc/design_review.rst every open case.
+The figures below come from run r18 at commit ef4272c, sign-off on the
+extracted layout unless the row says otherwise; runs/README.rst lists every
+run, and doc/design_review.rst every open case. The B1 column is r18's B1
+respin.
 
 | Target | Specification | Base: measured | Run | B1 |
 |---|---|---|---|---|
 | Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 | 3 |
-| Cells | about 50,000 | 68,745 after synthesis | r15 | not measured |
-| core_clk at SS | 943 ps | global route estimate: setup +1.0 ps, hold -2.2 ps at FF on 2 endpoints; extracted sign-off figure only from r11 (setup -18.6 ps on 239 ready paths) | r17, r11 | not run on a routed base |
-| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget | r17 | not measured |
-| Utilization with spares | 50 to 54% | 56.07% after the tree and repair | r17 | no cell added |
-| Hold cells | about 3,000 | 3,597 (3,147 `HB4xp67`, 450 `BUFx2`) | r17 | no cell added |
-| Macro clock advance at FF (R7) | at least 60 ps | 71.3 ps (104.5 ps at SS) on the estimate | r17 | clock tree kept |
-| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r17 | kept |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.09%, largest 17.9 um | r11 | 33 spares used (15 for Change A, 18 for Change B) on the development base |
-| Vt mix | SLVT at most 25% of cells | 4.3% (3,412 of 79,431) | `make check-targets` on r11 | kept |
-| Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed |
+| Cells | about 50,000 | 68,996 after synthesis | r18 | 69,026 in the B1 synthesis |
+| core_clk at SS, setup | 943 ps | met, worst +10.4 ps (a scratch register); lane 2's encoder outputs +24.1 ps | r18 | -76.2 ps on 4 endpoints, lane 2's truncation flag to TRUNC_N |
+| Hold at FF | met | -4.2 ps on 3 endpoints (DMA staging data, two scan inputs), in both modes | r18 | the same 3 endpoints |
+| Slew | 320 ps | 17 pins over at SS, up to 355.7 ps (r11: 46, up to 470 ps) | r18 | 21 pins, up to 438 ps on a spare gate's input |
+| Clock slew at TT (L4) | 60 ps | met | r18 | met |
+| Port skew at SS | within 5% of the period (47.15 ps) of the mean | 50.6 ps, 449 of 1,337 port registers outside | r18 | the same |
+| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route; met in sign-off | r17, r18 | |
+| Utilization with spares | 50 to 54% | 56.07% (`make check-targets` on the routed database) | r18 | no cell added |
+| Hold cells | about 3,000 | 3,597 (3,147 `HB4xp67`, 450 `BUFx2`) | r18 | no cell added |
+| Macro clock advance at FF (R7) | at least 60 ps | 75.9 ps (105.6 ps at SS), flow extraction | r18 | clock tree kept |
+| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r18 | kept |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.06% (262 groups), largest 16.7 um | r18 | 33 spares used (15 for Change A, 18 for Change B) |
+| Vt mix | SLVT at most 25% of cells | 3.4% (2,735 of 79,702) | r18 | kept |
+| Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed on its own |
 | Coverage | 90% of lines and branches | 100% and 100% | CI | |
 | Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, and CI | |
-| Scan | eight chains balanced within one flop | 8 chains of 2,390 and 2,391 flops, one lockup latch; shift simulation passes | r11 | shift simulation passes (development base) |
-| Detailed route | clean | r13: 13 violations after five passes, not written; r17: 3,407 after two passes, not written | r13, r17 | 84 nets rerouted, no violation (development base) |
-| DRC | clean | r11: 3,048 V6 spacing breaks in the grid's via stacks (changed since), 72 in the macro grid's, 82 of the route | r11 | not run |
-| LVS | clean | r11: 113 shorts (the route's, and one VDD to VSS at a V8 cut) | r11 | not run |
-| IR drop | at most 2% per rail | estimate 0.99% VDD, 1.94% VSS (after the tree, placement parasitics) | r14 | not run |
-| Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal below M1 (development base) |
-| Power | | 113.6 mW at the signed-off period (84.1 mW macros, from Liberty) | r11 | not run |
+| Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch; shift simulation passes | r18 | shift simulation passes |
+| Crossings | clean | the cfg_clk reset synchronizer's first stage feeds the scan lockup latch | r18 | the same |
+| Detailed route | clean | clean after eight passes in 64 minutes | r18 | 84 nets rerouted; 4 of them on M8 and 13 corner spacing faults |
+| DRC | clean | passes (103 of 512 windows) | r18 | 2 M3 corner spacing faults |
+| LVS | clean | passes | r18 | passes |
+| IR drop | at most 2% per rail | 2.40% on VDD, 2.21% on VSS | r18 | 2.40% and 2.20% |
+| Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal on the 17 layers below M1 |
+| Power | | 113.9 mW on the workload | r18 | 113.1 mW |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with its runs, the unit benches, the B1 bench, coverage and mutants in CI,
-the constraints of both modes, and, in the sign-off run on run r11's
-layout, the netlist checks (size, structure, equiv, rtl, gatesim,
-crossings), placement, macros, antenna, power, corners, parasitics, sdc,
-constrained and exceptions. What is open is listed in signoff/pending and
-in doc/design_review.rst (L1 to L5 and FP3 among them). Release 1.0 has
-not been made: it waits for a `make signoff` from a clean checkout on a
-routed base.
+the constraints of both modes, and, in run r18's sign-off, setup in every
+mode and corner, the netlist checks (size, structure, equiv, rtl, gatesim),
+placement, macros, grid, routing, DRC, LVS, power, corners, parasitics,
+sdc, constrained and exceptions. What is open: hold, slew, port skew,
+crossings and IR drop in sign-off, utilization with spares (56.07% against
+50 to 54%, three attempts recorded in doc/design_review.rst, case L2), B1's
+own setup and route faults, the hand-off views (`make views` has not been
+run on a routed base), and the cases listed in doc/design_review.rst (L1,
+L2, L4, L5, R9 and FP3 among them). signoff/pending holds the rows of what
+the last run is expected to miss.
 
 ## RTL freeze
 
