@@ -185,8 +185,9 @@ Connect the SoC grid to every strap of both nets, because the block's drop is ju
 The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.
 The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
 The block's own drop has not been signed off yet.
-An estimate on run r14's database after the clock tree, with every supply pin connected, the workload's activity and placement parasitics, gives 6.9 mV (0.99%) on VDD and 13.6 mV (1.94%) on VSS at worst, at the macro clock buffers on the rail ends of the west pair channels (Quetzal-MUX specification, section IR drop).
-Until a routed figure exists, plan for the block to take its whole 2% of each rail.
+On run r18's routed layout, with the straps of each net 10.8 um apart, sign-off found 16.8 mV (2.40%) on VDD and 15.5 mV (2.21%) on VSS at worst, at clock cells on rail ends in the pair channels (Quetzal-MUX specification, section IR drop).
+The straps of each net have stood 5.4 um apart since run r21, to bring the drop within the limit.
+Until a signed-off figure exists, plan for the block to take at least its whole 2% of each rail.
 
 The memories draw 54 mW at full rate.
 Sign-off put the block's power on the bench's workload at 113.6 mW in run r11, of which 84.1 mW is the macros' power estimated from their Liberty views alone.
