@@ -218,6 +218,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - not routed
      - 56.32%
+   * - `r21 <r21_release_candidate.rst>`_
+     - 2026-12-22
+     - 5dd1ed2
+     - GDS and sign-off (SIGNOFF FAIL); the ECO round and B1 not finished
+     - -1.0 (sign-off, SS)
+     - -0.00 (sign-off)
+     - -11.2 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 56.22%
 
 Sign-off record
 ---------------
@@ -225,7 +235,7 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r18 and its ``qmux_b1`` rows from r18's B1
+Its ``qmux`` rows come from run r21 and its ``qmux_b1`` rows from r18's B1
 respin (``signoff run signoff/qmux_b1.toml --record``).
 
 Checking the floorplan

@@ -2,19 +2,19 @@ name,figure,value
 qmux,bench_bytes_per_cycle,42.181
 qmux,bench_cycles,3686
 qmux,bench_lane_bytes_per_cycle,14.06
-qmux,cell_area_um2,13118
+qmux,cell_area_um2,13188.3
 qmux,core_area_um2,46376.1
 qmux,die_area_um2,48372.9
 qmux,excepted_endpoints,432
 qmux,exceptions,20
-qmux,hold_slack_ns,-0.004171
+qmux,hold_slack_ns,-0.011182
 qmux,max_delays_ns,10.943
 qmux,period_ns,0.943
-qmux,power_mw,113.898
-qmux,setup_slack_ns,0.010403
+qmux,power_mw,114.067
+qmux,setup_slack_ns,-0.000998
 qmux,synth_cells,68996
 qmux,timed_endpoints,81290
-qmux,wire_length_um,671308
+qmux,wire_length_um,671920
 qmux_b1,bench_bytes_per_cycle,38.211
 qmux_b1,bench_cycles,4069
 qmux_b1,bench_lane_bytes_per_cycle,12.737
