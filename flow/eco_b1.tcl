@@ -89,8 +89,8 @@ if {$::env(ECO_B1_STEP) eq "route"} {
   # keep to the block's signal layers
   # Read from LEF and DEF alone, the router has no layer limits, and on run
   # r18 it took four changed nets up to M8.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -droute_end_iter $::env(ECO_B1_ROUTE_END_ITERATION) -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/6_eco_b1_drc.rpt
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_b1_antennas.log
 
