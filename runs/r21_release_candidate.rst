@@ -163,9 +163,20 @@ B1 and views
 ------------
 
 The B1 respin on this base (``make eco-b1`` in the same ``make signoff``)
-had made its edits with 15 and 18 spares and was routing them when the
-record was written. No B1 sign-off and no ``--release`` run
-of ``signoff/qmux_b1.toml`` were made on r21, and the hand-off views were
+made its edits with 15 and 18 spares and then stopped at the route
+session's first command: the router's ``-bottom_routing_layer`` option,
+added to keep the changed nets below M8, is deprecated in the installed
+OpenROAD (DRT-0509). That ended ``make signoff`` there, before the B1
+sign-off, its scan shift and reset checks, the GDS XOR and the spare map.
+The route session now sets the layers with ``set_routing_layers``, and
+``make eco-b1`` was run again on r21's routed variant with that change
+(commit 7229a71), outside ``make signoff``. It used the same 15 and 18
+spares, and its route session routed the 84 changed nets clean in its third
+pass (8.9 minutes at 8.7 GB). A query of the routed wires of those nets
+found none on M8, M9 or the vias to them, where the same query on r18's B1
+database finds the four nets that sign-off reported there. No B1 sign-off
+and no ``--release`` run of ``signoff/qmux_b1.toml`` were made on r21, so
+its corner spacing and timing are not known, and the hand-off views were
 not built.
 
 Verdict

@@ -20,15 +20,17 @@ is routed and drawn, but not signed off.
 The block is **not signed off**, and release 1.0 has not been made. The
 figures below come from run r21, commit 5dd1ed2 (merged into main as
 196ec7d; the commits after it change documents, run records, the pending
-list and the views' default variant only), sign-off on the extracted layout
+list, the views' default variant and the B1 route session only), sign-off on the extracted layout
 unless the row says otherwise. Its `make signoff` started from an empty
 build folder (after a `make route-grt` in the same folder) and gave SIGNOFF
 FAIL; so did `signoff run signoff/qmux.toml --release` on the same
 database, with 25 checks passed and ir, slack, clocks and electrical
 failed. The timing ECO round in `make signoff` did not finish its detailed
-route, so the base is the routed variant without it, and the B1 respin was
-not finished on r21. The B1 column therefore gives run r18's B1 respin, on
-r18's routed base (commit ef4272c). runs/README.rst lists every run, and
+route, so the base is the routed variant without it. The B1 ECO then
+stopped `make signoff` on a deprecated router option; run again outside it
+after the fix (commit 7229a71), it routed clean on r21's base, but it has
+not been signed off there. The B1 column therefore gives run r18's B1
+respin, on r18's routed base (commit ef4272c). runs/README.rst lists every run, and
 doc/design_review.rst every open case.
 
 | Target | Specification | Base: measured | Run | B1 (on r18) |
@@ -53,7 +55,7 @@ doc/design_review.rst every open case.
 | Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, and CI | |
 | Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch, a buffer at each scan output; shift simulation passes | r21 | shift simulation passes |
 | Crossings | clean | passes (r18: the cfg_clk synchronizer fed the lockup latch) | r21 | fails as r18's base |
-| Detailed route | clean | clean after eight passes in 65 minutes | r21 | 84 nets rerouted; 4 of them on M8 (limited to M7 since) and 13 corner spacing faults |
+| Detailed route | clean | clean after eight passes in 65 minutes | r21 | 84 nets rerouted; 4 of them on M8 and 13 corner spacing faults (on r21's base, with the layers limited: none above M7, router clean, not signed off) |
 | DRC | clean | passes (103 of 512 windows) | r21 | 2 M3 corner spacing faults |
 | LVS | clean | passes | r21 | passes |
 | IR drop | at most 2% per rail | VDD 1.03%, VSS 2.26% at a tree's dummy load in the list channel; r18: 2.40% and 2.21% | r21 | 2.40% and 2.20% |
