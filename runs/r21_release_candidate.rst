@@ -102,8 +102,7 @@ that point, and ``make signoff`` went on as written for a failed round: it signe
 off the routed variant ``route`` and is to fail at the end. The router
 visits every region of the block for 176 nets and disturbs the wires around
 them, so the round needs the B1 route session's approach (every other net
-held as fixed wiring) before it can serve; that was not done in this
-session.
+held as fixed wiring) before it can serve, and it does not have it yet.
 
 Sign-off
 --------
