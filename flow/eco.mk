@@ -5,6 +5,8 @@ ECO_VARIANT ?= eco
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(ECO_BASE)
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/qmux/$(ECO_VARIANT)
+ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/qmux/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/qmux/$(ECO_VARIANT)
 
 # Sign-off's parasitics of the base database: the parasitics folder of a
 # signoff run on the base variant, with its own --out
@@ -13,10 +15,11 @@ ECO_PARASITICS ?=
 # Each flow corner with the sign-off corner whose parasitics it reads
 ECO_CORNERS = WC SS BC FF
 
-# The detailed route runs on 12 threads, every other step on 2. The counts
-# are fixed, so that a round repeats.
+# The route session runs on 12 threads, as the flow's detailed route, and
+# every other step on 2. The counts are fixed, so that a round repeats.
 ECO_ROUTE_CORES = 12
 ECO_CORES = 2
+ECO_ROUTE_END_ITERATION = 10
 
 # Hold margin (ps)
 # The repair reads sign-off's own parasitics, so the margin covers only the
@@ -24,7 +27,7 @@ ECO_CORES = 2
 ECO_HOLD_MARGIN ?= 3
 
 ECO_MAKE = env TMPDIR=/tmp ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
-  'ECO_CORNERS=$(ECO_CORNERS)' ECO_ROUTE_CORES=$(ECO_ROUTE_CORES) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  'ECO_CORNERS=$(ECO_CORNERS)' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -33,22 +36,33 @@ ECO_MAKE = env TMPDIR=/tmp ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARAS
 # Repair, reroute and fill the base's routed database, then write the final
 # report, GDS and timing of the ECO variant. The synthesis netlist and the
 # scan order are the base's, since a round changes only buffers and sizes.
+# The round fails if a negative worst slack of the flow's extraction got
+# worse than the base's.
 eco:
 	@test -n "$(ECO_PARASITICS)" || { echo "eco: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }
 	@test "$(abspath $(ECO_RESULTS))" != "$(abspath $(ECO_BASE_RESULTS))" || \
 	  { echo "eco: ECO_VARIANT must differ from ECO_BASE"; exit 1; }
 	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "eco: no $(ECO_BASE_RESULTS)/6_final.odb"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_*
+	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_* $(ECO_OBJECTS)/eco_edited.*
+	mkdir -p $(ECO_OBJECTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	$(ECO_MAKE) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	  $(ECO_MAKE) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_edit
+	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
+	  ECO_ANTENNAS=$(ECO_REPORTS)/eco_antennas.log ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(ECO_MAKE) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
+	grep 'FLW-0920' $(ECO_LOGS)/6_eco_route.log >> $(ECO_REPORTS)/eco_round.txt
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 	$(MAKE) --no-print-directory route-timing BACKEND_VARIANT=$(ECO_VARIANT) BACKEND_CORES=$(ECO_CORES) TIMING_DB=6_final.odb
 	echo "after route, the flow's extraction:" >> $(ECO_REPORTS)/eco_round.txt
 	cat $(ECO_REPORTS)/qmux_6_final_summary.txt >> $(ECO_REPORTS)/eco_round.txt
 	cat $(ECO_REPORTS)/eco_round.txt
+	$(PYTHON) $(BACKEND_DIR)/eco_compare.py $(FLOW_WORK)/reports/asap7/qmux/$(ECO_BASE)/qmux_6_final_summary.txt \
+	  $(ECO_REPORTS)/qmux_6_final_summary.txt | tee -a $(ECO_REPORTS)/eco_round.txt; test $${PIPESTATUS[0]} = 0
 
 # The round must stop on parasitics that miss one routed net. The first net
 # of each corner's file is left out.

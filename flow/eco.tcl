@@ -164,12 +164,24 @@ utl::info FLW 853 "[dict size $cells_before] cells before the repair"
 # rebuffer or remove a buffer build their tree from the routed database's
 # guides, which miss pins, and stop with RSZ-0074.
 global_route -start_incremental
+
+# note the port registers' clock spread
+# Hanging late leaves one buffer higher was tried here on run r21's routed
+# database (run r23): the level-3 nets then drove up to 11 long leaf wires,
+# their other branches came up to 50 ps later, and the routed round missed
+# setup by 54 ps and hold by 42 ps. The spread is only reported.
+source [file join $flow_dir clock_advance.tcl]
+source [file join $flow_dir port_clock.tcl]
+set port_clocks [port_register_clocks]
+puts $record [port_spread "before" $port_clocks WC]
+
 repair_design_helper
 repair_timing_helper -setup -sequence sizeup,swap,clone,split
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 eco_summary "after repair, changed nets on global routes"
+puts $record [port_spread "after repair" $port_clocks WC]
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # legalize the new and resized cells alone
@@ -241,8 +253,25 @@ set line [format "cells added %d, resized %d, moved %d, removed %d" {*}[dict val
 utl::info FLW 854 $line
 puts $record $line
 
+# reroute every signal net
+# Routed with every other net held as special wiring, the changed nets of
+# run r21's round came out clean in the router's view, but sign-off's DRC
+# found 77 corner-to-corner and parallel spacing faults on M2 to M5 between
+# them and the held wires, in 103 of 512 windows (run r23): the router does
+# not apply those rules against special wiring. Every signal net is
+# therefore routed again on its guides, as in the flow's detailed route.
+set kept [dict size $touched]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+set line "[expr {[dict size $touched] - $kept}] routed nets besides the $kept changed ones to reroute"
+utl::info FLW 862 $line
+puts $record $line
+
 # take the wires off every touched net
-set rerouted 0
+set rerouted {}
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
@@ -253,11 +282,17 @@ foreach name [lsort [dict keys $touched]] {
     odb::dbWire_destroy $wire
   }
   puts $changes "rerouted $name"
-  incr rerouted
+  lappend rerouted $name
 }
 close $changes
-utl::info FLW 855 "$rerouted nets to reroute"
-global_route -end_incremental
+set listing [open $::env(ECO_NETS) w]
+puts $listing "# nets rerouted by flow/eco.tcl on $::env(ECO_BASE_DB)"
+puts $listing [join $rerouted \n]
+close $listing
+set line "[llength $rerouted] nets to reroute"
+utl::info FLW 855 $line
+puts $record $line
+global_route -end_incremental -allow_congestion
 
 # connect the new cells' supply pins
 # global_connect skips the dont_touch spare gates, which flow/supplies.tcl
@@ -265,66 +300,18 @@ global_route -end_incremental
 global_connect
 source [file join $flow_dir supplies.tcl]
 
-# route the touched nets
-# detailed_route can stop with DRT-1231 on a pin of a net that was not
-# touched, where a new cell took its access. The round takes that net's wires
-# off too and runs the router again.
-set route_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
-set route_args [list -output_drc $route_drc -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set_thread_count $::env(ECO_ROUTE_CORES)
-for {set round 1} {1} {incr round} {
-  set route_log $::env(LOG_DIR)/eco_route_$round.log
-  if {![catch {tee -file $route_log [list log_cmd detailed_route {*}$route_args]} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
-  if {$round == 4 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-    error $message
-  }
-  set changes [open $::env(REPORTS_DIR)/eco_changes.txt a]
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "no net found for pin $pin after DRT-1231"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $changes "rerouted [$net getName] DRT-1231 $pin"
-    incr rerouted
-    utl::warn FLW 856 "round $round: DRT-1231 on $pin, rerouting [$net getName]"
-  }
-  close $changes
-}
-
-# repair antennas on the new wires, as the flow does after its route
-for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
-  repair_antennas
-  log_cmd detailed_route {*}$route_args
-}
-set_thread_count $::env(NUM_CORES)
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-set violations 0
-if {[file exists $route_drc]} {
-  set violations [regexp -all -line {^\s*violation type} [exec cat $route_drc]]
-}
-set line "$rerouted nets rerouted in $round detailed routes, $violations route violations left"
-utl::info FLW 857 $line
-puts $record $line
-
-# fill and connect the supplies
+# fill and connect the fill's supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 source [file join $flow_dir supplies.tcl]
 
-# write the variant's fill database
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# write the edited design for the route session
+write_db $::env(ECO_EDITED).odb
+write_def $::env(ECO_EDITED).def
+write_guides $::env(ECO_EDITED).guide
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-set line [format "ECO done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+set line [format "ECO edits done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 utl::info FLW 858 $line
 puts $record $line
 close $record

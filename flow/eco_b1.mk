@@ -9,6 +9,7 @@ B1_SYNTH_VARIANT ?= b1_synth
 B1_BASE_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(B1_BASE_VARIANT)
 B1_RESULTS = $(FLOW_WORK)/results/asap7/qmux/$(B1_VARIANT)
 B1_REPORTS = $(FLOW_WORK)/reports/asap7/qmux/$(B1_VARIANT)
+B1_OBJECTS = $(FLOW_WORK)/objects/asap7/qmux/$(B1_VARIANT)
 B1_BASE_DB = $(B1_BASE_RESULTS)/6_final.odb
 B1_WORK = $(ECO_B1_ROOT)/build/eco_b1
 
@@ -33,10 +34,13 @@ eco-b1:
 	@test -f $(B1_BASE_RESULTS)/scan_chains.txt || { echo "eco-b1: no $(B1_BASE_RESULTS)/scan_chains.txt"; exit 1; }
 	mkdir -p $(B1_RESULTS)
 	rm -f $(B1_RESULTS)/6_1_fill.* $(B1_RESULTS)/6_final.* $(B1_REPORTS)/eco_b1_*.txt
-	for step in edit route; do \
-	  env ECO_B1_STEP=$$step ECO_B1_BASE_DB=$(B1_BASE_DB) ECO_B1_ROUTE_END_ITERATION=$(B1_ROUTE_END_ITERATION) \
-	    $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/eco_b1.tcl \
-	    RUN_LOG_NAME_STEM=6_eco_b1_$$step || exit 1; done
+	env ECO_B1_BASE_DB=$(B1_BASE_DB) $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(ECO_B1_DIR)/eco_b1.tcl RUN_LOG_NAME_STEM=6_eco_b1_edit
+	env ECO_EDITED=$(B1_OBJECTS)/eco_b1_edited ECO_NETS=$(B1_REPORTS)/eco_b1_nets.txt \
+	  ECO_ROUTE_END_ITERATION=$(B1_ROUTE_END_ITERATION) ECO_DRC=$(B1_REPORTS)/6_eco_b1_drc.rpt \
+	  ECO_ANTENNAS=$(B1_REPORTS)/6_eco_b1_antennas.log ECO_OUTPUT=$(B1_RESULTS)/6_1_fill.odb \
+	  $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_b1_route
 	test -f $(B1_RESULTS)/6_1_fill.odb
 	cp $(B1_BASE_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 	cp $(B1_BASE_RESULTS)/scan_chains.txt $(B1_RESULTS)/scan_chains.txt

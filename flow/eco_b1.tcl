@@ -4,124 +4,7 @@ set started [clock seconds]
 set edited $::env(OBJECTS_DIR)/eco_b1_edited
 set nets_listing $::env(REPORTS_DIR)/eco_b1_nets.txt
 
-# List a wire's segments and vias: {layer xMin yMin xMax yMax} or {via x y}.
-proc wire_shapes {wire} {
-  set walker [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set shapes {}
-  odb::dbWirePathItr_begin $walker $wire
-  while {[odb::dbWirePathItr_getNextPath $walker $path]} {
-    while {[odb::dbWirePathItr_getNextShape $walker $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list $via {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc shape_names {shapes} {
-  return [lsort [lmap shape $shapes {lreplace $shape 0 0 [[lindex $shape 0] getName]}]]
-}
-
-# Second session: route the changed nets
-# The router is run on the edited design read from DEF. On the routed
-# database itself it either crashed while it wrote back the pin access
-# points (signal 11 in dbITerm::setAccessPoint, and signal 6 with the old
-# points removed), or, kept to the old points, found none on the spare
-# outputs, which were on no net in the base (DRT-0218). Only the wires of the
-# changed nets are then copied into the edited database.
-if {$::env(ECO_B1_STEP) eq "route"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $edited.def
-  read_guides $edited.guide
-  set block [ord::get_db_block]
-  set rerouted {}
-  set listing [open $nets_listing]
-  foreach line [split [read $listing] \n] {
-    if {$line ne "" && ![string match #* $line]} {
-      lappend rerouted $line
-    }
-  }
-  close $listing
-  set touched [dict create]
-  foreach name $rerouted {
-    dict set touched $name 1
-  }
-
-  # Hold every other net as fixed special wiring, without guides, while the
-  # router runs. Otherwise it visits and may rewire every net of the block,
-  # the clock trunks included, and it stops on a special net that has guides
-  # (DRT-0218).
-  set held 0
-  set held_shapes 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      foreach shape [wire_shapes $wire] {
-        odb::dbSBox_create $swire {*}$shape NONE
-        incr held_shapes
-      }
-      odb::dbWire_destroy $wire
-    }
-    $net clearGuides
-    $net setSpecial
-    incr held
-  }
-  utl::info FLW 918 "holding $held nets with $held_shapes wire shapes, routing [llength $rerouted]"
-
-  # keep to the block's signal layers
-  # Read from LEF and DEF alone, the router has no layer limits, and on run
-  # r18 it took four changed nets up to M8.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -droute_end_iter $::env(ECO_B1_ROUTE_END_ITERATION) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/6_eco_b1_drc.rpt
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_b1_antennas.log
-
-  # copy the new wires into the edited database
-  set target_db [odb::dbDatabase_create]
-  odb::read_db $target_db $edited.odb
-  set target_block [[$target_db getChip] getBlock]
-  set unrouted 0
-  foreach name $rerouted {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        utl::warn FLW 919 "$name has no wire after the route"
-        incr unrouted
-      }
-      continue
-    }
-    set copy [odb::dbWire_create [$target_block findNet $name]]
-    $copy append $wire
-    if {[shape_names [wire_shapes $copy]] ne [shape_names [wire_shapes $wire]]} {
-      utl::error FLW 923 "the wire of $name differs from the routed one after the copy"
-    }
-  }
-  odb::write_db $target_db $::env(RESULTS_DIR)/6_1_fill.odb
-  utl::info FLW 920 [format "%d nets copied, %d without a wire, in %.1f min" \
-    [expr {[llength $rerouted] - $unrouted}] $unrouted [expr {([clock seconds] - $started) / 60.0}]]
-  exit
-}
-
-# First session: edit the base's final database
+# edit the base's final database
 read_db $::env(ECO_B1_BASE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -263,6 +146,7 @@ utl::info FLW 904 "[llength $spares] free spare cells"
 # The other inputs stay on the tie, which is low.
 set functions {
   inv   {INVx1_ASAP7_75t_L {A}}
+  buf   {BUFx2_ASAP7_75t_L {A}}
   nand2 {NAND2x1_ASAP7_75t_L {A B} AOI21x1_ASAP7_75t_L {A1 A2}}
   nor2  {NOR2x1_ASAP7_75t_L {A B}}
   and2  {AO22x1_ASAP7_75t_L {A1 A2}}
@@ -512,9 +396,20 @@ for {set bit 2} {$bit < 8} {incr bit} {
   set bit_n [register_n "^u_cfg_bridge\\.reg_addr\\\[$bit\\\]"]
   lappend address [list $bit_n [expr {!(($status_word >> ($bit - 2)) & 1)}]]
 }
-set truncated_n [lmap inst [find_insts {^g_lane\[\d+\]\.u_walker\.truncated\$}] {pin_net $inst QN}]
-if {[llength $truncated_n] != [llength $lanes]} {
-  utl::error FLW 910 "[llength $truncated_n] truncated registers for [llength $lanes] lanes"
+set truncated_registers [find_insts {^g_lane\[\d+\]\.u_walker\.truncated\$}]
+if {[llength $truncated_registers] != [llength $lanes]} {
+  utl::error FLW 910 "[llength $truncated_registers] truncated registers for [llength $lanes] lanes"
+}
+
+# Tap each lane's truncated output through a spare buffer beside its
+# register. Wired straight to the flag's gates, lane 2's output also drove
+# a long wire to them, and its path into the TRUNC counter missed setup by
+# 76.2 ps at SS (run r18, B1 sign-off).
+set truncated_n {}
+foreach inst $truncated_registers {
+  lassign [centre $inst] register_x register_y
+  lappend truncated_n [spare_gate B buf $register_x $register_y [list [pin_net $inst QN]] \
+    eco_b1_trunc_tap_[llength $truncated_n]]
 }
 
 # Take the core reset from the leaf of its tree nearest the flag, in each
@@ -582,6 +477,17 @@ dict for {name entry} $used {
   }
 }
 utl::info FLW 914 "connected $supply_pins supply pins of used spares"
+
+# free the wires over each used spare
+# The route session holds every net it does not route. A wire of another net
+# on M2 over a spare's pin that was on no net in the base was shorted to the
+# new net in a trial on run r21's base, so such nets are routed again too.
+source [file join [file dirname [file normalize [info script]]] eco_neighbours.tcl]
+set neighbours [nets_over_cells [lmap name [dict keys $used] {$block findInst $name}] $touched]
+foreach name $neighbours {
+  dict set touched $name 1
+}
+utl::info FLW 925 "[llength $neighbours] nets with wires over the [dict size $used] used spares"
 
 # take the wires off every touched net
 set rerouted [lsort [dict keys $touched]]

@@ -65,6 +65,13 @@ foreach corner {BC WC} {
   lassign [read_lead $corner] lead macro
   puts $summary [format "%s read registers up to %.1f ps after %s" $corner $lead $macro]
 }
+
+# spread of the port registers' clock
+source [file join [file dirname [info script]] port_clock.tcl]
+set port_clocks [port_register_clocks]
+foreach corner {BC WC} {
+  puts $summary [port_spread "port registers" $port_clocks $corner]
+}
 close $summary
 
 # setup and hold on the encoder ready paths
