@@ -235,6 +235,8 @@ A variant without a final database stops the target with an error, so to build b
 The views go to ``build/views/VARIANT``, and the logs and run-time copies to ``build/viewswork/VARIANT``.
 Each OpenROAD step runs in a session of its own on two threads, with its script in ``flow/views``.
 For base, on the layout of run r11, the whole target took 15 minutes.
+On run r24, whose ECO round failed, the base is the variant ``route``: ``make views VIEWS_VARIANTS=route`` built its views in 7 minutes and ``make views-check`` passes on them.
+The target also built and checked the views of run r21's ``route`` and ``b1`` variants.
 
 .. list-table::
    :header-rows: 1

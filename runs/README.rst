@@ -228,6 +228,36 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 0 (router); sign-off routing, DRC and LVS pass
      - 56.22%
+   * - `r22 <r22_no_dummy_loads.rst>`_
+     - 2026-12-22
+     - 0b74d81 (tree option on the command line)
+     - global route from r21's placement
+     - +0.7
+     - 0.00
+     - +4.8
+     - 0 (global route)
+     - not routed
+     - 55.87%
+   * - `r23 <r23_eco_held_route.rst>`_
+     - 2026-12-22
+     - 193294c
+     - ECO round on r21's routed database (trial)
+     - -54.2 (flow extraction, SS)
+     - -1.28
+     - -42.0 (flow extraction, FF)
+     - n/a
+     - 0 (router); sign-off DRC: 77 spacing faults in 103 windows
+     - 56.26%
+   * - `r24 <r24_full_reroute_eco.rst>`_
+     - 2026-12-22
+     - 193294c, then c6369cb
+     - GDS and sign-off of the routed variant (SIGNOFF OPEN); the ECO round failed its timing comparison
+     - -55.5 (sign-off, SS)
+     - -0.54 (sign-off)
+     - -13.9 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 55.87%
 
 Sign-off record
 ---------------
@@ -235,8 +265,8 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r21 and its ``qmux_b1`` rows from r18's B1
-respin (``signoff run signoff/qmux_b1.toml --record``).
+Its ``qmux`` rows come from run r24 (the routed variant) and its ``qmux_b1``
+rows from r24's B1 respin (``signoff run signoff/qmux_b1.toml --record``).
 
 Checking the floorplan
 ----------------------

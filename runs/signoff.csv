@@ -2,32 +2,32 @@ name,figure,value
 qmux,bench_bytes_per_cycle,42.181
 qmux,bench_cycles,3686
 qmux,bench_lane_bytes_per_cycle,14.06
-qmux,cell_area_um2,13188.3
+qmux,cell_area_um2,13024.5
 qmux,core_area_um2,46376.1
 qmux,die_area_um2,48372.9
 qmux,excepted_endpoints,432
 qmux,exceptions,20
-qmux,hold_slack_ns,-0.011182
+qmux,hold_slack_ns,-0.01392
 qmux,max_delays_ns,10.943
 qmux,period_ns,0.943
-qmux,power_mw,114.067
-qmux,setup_slack_ns,-0.000998
+qmux,power_mw,113.133
+qmux,setup_slack_ns,-0.055511
 qmux,synth_cells,68996
 qmux,timed_endpoints,81290
-qmux,wire_length_um,671920
+qmux,wire_length_um,671185
 qmux_b1,bench_bytes_per_cycle,38.211
 qmux_b1,bench_cycles,4069
 qmux_b1,bench_lane_bytes_per_cycle,12.737
-qmux_b1,cell_area_um2,13118
+qmux_b1,cell_area_um2,13024.5
 qmux_b1,core_area_um2,46376.1
 qmux_b1,die_area_um2,48372.9
 qmux_b1,excepted_endpoints,436
 qmux_b1,exceptions,20
-qmux_b1,hold_slack_ns,-0.004194
+qmux_b1,hold_slack_ns,-0.013931
 qmux_b1,max_delays_ns,10.943
 qmux_b1,period_ns,0.943
-qmux_b1,power_mw,113.081
-qmux_b1,setup_slack_ns,-0.076198
+qmux_b1,power_mw,112.329
+qmux_b1,setup_slack_ns,-0.056389
 qmux_b1,synth_cells,69026
 qmux_b1,timed_endpoints,81292
-qmux_b1,wire_length_um,672470
+qmux_b1,wire_length_um,672442

@@ -8,9 +8,9 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r21_final_layout.png" alt="Cell density of run r21's routed layout" width="200">
+<img src="runs/r24_final_layout.png" alt="Cell density of run r24's routed layout" width="200">
 
-Cell density of run r21's routed layout: the eight banks in facing pairs
+Cell density of run r24's routed layout: the eight banks in facing pairs
 with their read registers in columns beside them, the list macros east of
 them, lanes 0 and 1 in the north strip and lane 2 in the south. The layout
 is routed and drawn, but not signed off.
@@ -18,63 +18,58 @@ is routed and drawn, but not signed off.
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-figures below come from run r21, commit 5dd1ed2 (merged into main as
-196ec7d; the commits after it change documents, run records, the pending
-list, the views' default variant and the B1 route session only), sign-off on the extracted layout
-unless the row says otherwise. Its `make signoff` started from an empty
-build folder (after a `make route-grt` in the same folder) and gave SIGNOFF
-FAIL; so did `signoff run signoff/qmux.toml --release` on the same
-database, with 25 checks passed and ir, slack, clocks and electrical
-failed. The timing ECO round in `make signoff` did not finish its detailed
-route, so the base is the routed variant without it. The B1 ECO then
-stopped `make signoff` on a deprecated router option; run again outside it
-after the fix (commit 7229a71), it routed clean on r21's base, but it has
-not been signed off there. The B1 column therefore gives run r18's B1
-respin, on r18's routed base (commit ef4272c). runs/README.rst lists every run, and
-doc/design_review.rst every open case.
+figures below come from run r24, `make signoff` from an empty build folder
+in a clean worktree, which started at commit 193294c and was brought
+forward to c6369cb before its ECO round (the commits between them change
+only the ECO round's scripts and run records). Sign-off on the extracted
+layout gave SIGNOFF OPEN: 24 checks passed, and ir, slack, clocks and
+electrical miss, each listed in signoff/pending with its cause. The timing
+ECO round repaired its misses on the global routes, but after it routed
+every net again setup was worse (-70.7 ps on the flow's extraction), so the
+round failed and the routed variant `route` is the base. The B1 respin ran in the same `make signoff` on the routed variant and gave SIGNOFF FAIL: it inherits the base's four misses and adds its own route and DRC faults (below).
+runs/README.rst lists every run, and doc/design_review.rst every open case.
 
-| Target | Specification | Base: measured | Run | B1 (on r18) |
+| Target | Specification | Base: measured | Run | B1 (on r24) |
 |---|---|---|---|---|
 | Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 | 3 |
-| Cells | about 50,000 | 68,996 after synthesis | r21 | 69,026 in the B1 synthesis |
-| core_clk at SS, setup | 943 ps | -1.0 ps on 1 endpoint (a crossbar gate's enable); r18: met, +10.4 ps | r21 | -76.2 ps on 4 endpoints, lane 2's truncation flag to TRUNC_N |
-| Hold at FF | met | -11.2 ps on 48 endpoints (DMA intake, grant descriptor, scan inputs); r18: -4.2 ps on 3 | r21 | -4.2 ps on 3 endpoints |
-| Slew | 320 ps | 122 pins over at SS, up to 359.9 ps; r18: 17, up to 355.7 ps | r21 | 21 pins, up to 438 ps on a spare gate's input |
-| Clock slew at TT (L4) | 60 ps | met | r21 | met |
-| Port skew | within 5% of the period (47.15 ps) of the mean | 57.4 ps at SS, 37 of 1,337 port registers outside; r18: 50.6 ps, 449 outside | r21 | 50.6 ps |
-| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); met in sign-off (r18, r21) | r17, r21 | met |
-| Utilization with spares | 50 to 54% | 56.2% (`make check-targets` on the routed database) | r21 | no cell added |
-| Hold cells | about 3,000 | 4,520 (3,278 `HB4xp67`, 1,242 `BUFx2`); r18: 3,597 | r21 | no cell added |
-| Macro clock advance at FF (R7) | at least 60 ps | 107.6 ps least over the issue registers (target check, extracted); 75.9 ps on the flow's estimate | r21 | clock tree kept |
-| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r21 | kept |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.04% (262 groups), largest 16.8 um | r21 | 33 spares used (15 for Change A, 18 for Change B) |
-| Vt mix | SLVT at most 25% of cells | 3.3% (2,699 of 80,613) | r21 | kept |
+| Cells | about 50,000 | 68,996 after synthesis | r24 | 69,026 in the B1 synthesis |
+| core_clk at SS, setup | 943 ps | -55.5 ps on 29 endpoints, lane 2's packer stage registers (r21: -1.0 ps on 1) | r24 | -56.4 ps on the base's 29 endpoints; the truncation flag's path no longer misses (r18: -76.2 ps) |
+| Hold at FF | met | -13.9 ps on 14 endpoints, DMA intake and staging (r21: -11.2 ps on 48) | r24 | -13.9 ps on 13 endpoints |
+| Slew | 320 ps | 73 pins over at SS, up to 351.5 ps (r21: 122, up to 359.9 ps) | r24 | 73 pins, up to 351.4 ps |
+| Clock slew at TT (L4) | 60 ps | met, 30.3 ps | r24 | met |
+| Port skew | within 5% of the period (47.15 ps) of the mean | 66.6 ps at SS, 39 of 1,337 port registers outside, the grant descriptor registers latest (r21: 57.4 ps) | r24 | 66.7 ps |
+| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); no ready path among the sign-off misses (r18, r21, r24) | r17, r24 | met |
+| Utilization with spares | 50 to 54% | 55.9% (`make check-targets` on the routed database) | r24 | no cell added |
+| Hold cells | about 3,000 | 3,801 (3,230 `HB4xp67`, 571 `BUFx2`); r21: 4,520 | r24 | no cell added |
+| Macro clock advance at FF (R7) | at least 60 ps | 114.9 ps least over the issue registers (target check, extracted); 84.9 ps on the flow's estimate | r24 | clock tree kept |
+| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r24 | kept |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.08% (262 groups), largest 16.8 um | r24 | 36 spares used (15 for Change A, 21 for Change B, three of them buffers on the truncation flags) |
+| Vt mix | SLVT at most 25% of cells | 2.7% (2,109 of 78,661) | r24 | kept |
 | Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed on its own |
-| Coverage | 90% of lines and branches | 100% and 100% | CI | |
-| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, and CI | |
-| Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch, a buffer at each scan output; shift simulation passes | r21 | shift simulation passes |
-| Crossings | clean | passes (r18: the cfg_clk synchronizer fed the lockup latch) | r21 | fails as r18's base |
-| Detailed route | clean | clean after eight passes in 65 minutes | r21 | 84 nets rerouted; 4 of them on M8 and 13 corner spacing faults (on r21's base, with the layers limited: none above M7, router clean, not signed off) |
-| DRC | clean | passes (103 of 512 windows) | r21 | 2 M3 corner spacing faults |
-| LVS | clean | passes | r21 | passes |
-| IR drop | at most 2% per rail | VDD 1.03%, VSS 2.26% at a tree's dummy load in the list channel; r18: 2.40% and 2.21% | r21 | 2.40% and 2.20% |
-| Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal on the 17 layers below M1 |
-| Power | | 114.1 mW on the workload | r21 | 113.1 mW |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, r24 | |
+| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, CI and r24 | |
+| Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch, a buffer at each scan output; shift simulation and the four-state reset check pass | r24 | shift simulation and reset check pass |
+| Crossings | clean | passes | r24 | passes |
+| Detailed route | clean | clean after eight passes in 74 minutes | r24 | 189 nets rerouted, clean in the router's view; sign-off's routing check finds 80 faults (corner spacing and end-of-line rules) between rerouted and held wires |
+| DRC | clean | passes (103 of 512 windows) | r24 | 21 markers in 103 of 512 windows (M2 and M3 corner spacing, M4 spacing) |
+| LVS | clean | passes | r24 | passes |
+| IR drop | at most 2% per rail | VDD 1.02%, VSS 2.06% at a level-4 clock buffer on a rail end east of bank 3 (r21: 1.03% and 2.26%) | r24 | VDD 1.03%, VSS 2.11% |
+| Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal on the 17 layers up to V0 |
+| Power | | 113.1 mW on the workload | r24 | 112.3 mW |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with its runs, the unit benches, the B1 bench, coverage and mutants in CI,
-the constraints of both modes, and, in run r21's sign-off, the netlist
+the constraints of both modes, and, in run r24's sign-off, the netlist
 checks (size, structure, equiv, rtl, gatesim), crossings, placement,
 macros, grid, routing, DRC, LVS, power, corners, parasitics, sdc,
-constrained and exceptions. What is open: hold, setup by 1.0 ps, slew,
-port skew and the VSS drop in sign-off (signoff/pending gives each with its
-cause), the ECO round's detailed route, utilization with spares (56.2%
-against 50 to 54%, three attempts recorded in doc/design_review.rst, case
-L2), B1 on the final base with its own setup and route faults, the
-hand-off views (`make views` has not been run on a routed base), and the
-cases listed in doc/design_review.rst.
+constrained and exceptions. What is open: setup, hold, slew, port skew and
+the VSS drop in sign-off (signoff/pending gives each with its cause), a
+timing ECO round that holds its gains through the route, utilization with
+spares (55.9% against 50 to 54%, four attempts recorded in
+doc/design_review.rst, case L2), B1's route and DRC faults against the held wiring and the cases listed in
+doc/design_review.rst.
 
 ## RTL freeze
 
