@@ -240,7 +240,7 @@ utilization of the core by all cells and macros.
      - 55.87%
    * - `r23 <r23_eco_held_route.rst>`_
      - 2026-12-22
-     - 193294c
+     - before 3790996 (round with leaf moves, not kept)
      - ECO round on r21's routed database (trial)
      - -54.2 (flow extraction, SS)
      - -1.28
@@ -250,7 +250,7 @@ utilization of the core by all cells and macros.
      - 56.26%
    * - `r24 <r24_full_reroute_eco.rst>`_
      - 2026-12-22
-     - 193294c, then c6369cb
+     - 3790996 (flow files)
      - GDS and sign-off of the routed variant (SIGNOFF OPEN); the ECO round failed its timing comparison
      - -55.5 (sign-off, SS)
      - -0.54 (sign-off)

@@ -2,7 +2,7 @@ r23: ECO round with the other nets held
 =======================================
 
 Run r21's ECO round ran the detailed router over the whole routed block and
-did not converge. This trial (commit 193294c, on r21's routed database and
+did not converge. This trial (on a version of the round that was not kept, on r21's routed database and
 sign-off's parasitics of it, outside ``make signoff``) gives the round the
 B1 route session's approach: the edit session writes the design as a DEF,
 and the route session holds every net that it does not route as fixed
@@ -66,7 +66,7 @@ leaf buffers over long wires. Every register below those two buffers came
 later, the register nearest the mean among them, so that the input ports'
 budgets moved too. The round's timing before the route did not show this.
 
-The leaf moves were taken out of the round (commit ec7fc9c), which now
+The leaf moves were taken out of the round (commit 3790996), which now
 only reports the spread. The round also fails since then when a negative
 worst slack of the flow's extraction is worse than the base's; on this
 result ``flow/eco_compare.py`` reports::

@@ -2,10 +2,9 @@ r24: tree without dummy loads and a rerouting ECO round
 =======================================================
 
 ``make signoff`` from an empty build folder, in a clean worktree. It
-started at commit 193294c and was brought forward to c6369cb before its
-ECO round began; the commits between them change only the ECO round's
-scripts and run records, so the stages up to the routed variant ran on the
-same flow files. The changes against run r21:
+ran on the flow files that commit 3790996 holds: the run's own commits
+were not kept, and the stages up to the routed variant ran on the same
+files as the ECO round. The changes against run r21:
 
 - the clock tree has no dummy loads (run r22);
 - the ECO round routes every signal net again on its guides after its

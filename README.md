@@ -19,9 +19,8 @@ is routed and drawn, but not signed off.
 
 The block is **not signed off**, and release 1.0 has not been made. The
 figures below come from run r24, `make signoff` from an empty build folder
-in a clean worktree, which started at commit 193294c and was brought
-forward to c6369cb before its ECO round (the commits between them change
-only the ECO round's scripts and run records). Sign-off on the extracted
+in a clean worktree, on the flow files that commit 3790996 holds (the
+run's own commits were not kept; commit a26b831 holds its tree setting). Sign-off on the extracted
 layout gave SIGNOFF OPEN: 24 checks passed, and ir, slack, clocks and
 electrical miss, each listed in signoff/pending with its cause. The timing
 ECO round repaired its misses on the global routes, but after it routed
