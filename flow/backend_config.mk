@@ -22,14 +22,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # it, the bank read registers behind their read gates were clocked up to
 # 270 ps after the macros at SS (run r13, after the tree), and hold after
 # the tree missed on 3,725 endpoints, which the repair fixed with delay cells.
-# No dummy loads: the builder added 1,464 of them (up to BUFx12f and
-# CKINVDCx20), and one beside a level-4 buffer at the end of a rail in the
-# narrow channel east of bank 3 gave the worst VSS drop, 2.26% (run r21,
-# sign-off). From r21's placement without them, global route needed 3,801
-# hold cells instead of 4,520 and utilization fell from 56.22% to 55.87%,
-# with hold at FF +4.8 ps instead of -5.1 (run r22).
+# The tree keeps its dummy loads. Without them (runs r22 and r24) global
+# route needed 719 fewer hold cells, but lane 2's packer stage registers,
+# behind their gate on the root tree, were clocked about 58 ps earlier, and
+# setup missed by 55.5 ps at SS in sign-off, where r21 with them missed by
+# 1.0 ps on the same placement. The dummy load that gave r21's worst VSS drop
+# stood at a rail end; such cells are now kept near the rails' stacks
+# (flow/post_cts.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_obstruction_aware \
-  -balance_levels -dont_use_dummy_load
+  -balance_levels
 export POST_CTS_TCL = $(QMUX_FLOW)/post_cts.tcl
 
 # Hold margin (ps)
