@@ -290,6 +290,9 @@ utl::info FLW 827 "macro clock advance at SS [format %.1f $slow_advance] ps at $
 lassign [read_lead WC] lead macro
 utl::info FLW 828 "read registers clocked up to [format %.1f $lead] ps after $macro at SS"
 
+# keep the tree's cells near the stacks of their rails
+source [file join [file dirname [info script]] rail_ends.tcl]
+
 # repair setup, then hold
 repair_timing_helper -setup
 # The delay cells are barred by the platform's *xp* pattern. Hold repair
