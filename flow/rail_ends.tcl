@@ -15,7 +15,7 @@
 # along its row to within that reach. The stacks are where the M9 straps of the net cross the row. The
 # caller legalizes the moved cells.
 
-set rail_end_reach 1.35
+set ::rail_end_reach 1.35
 
 proc rail_end_straps {block net_name} {
   set net [$block findNet $net_name]
@@ -159,6 +159,9 @@ proc rail_end_move {} {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $target - $centre}] $y
     incr moved
+  }
+  if {$checked == 0} {
+    utl::error FLW 955 "rail ends: no cell of the clock tree stands in a row"
   }
   utl::info FLW 954 [format "rail ends: %d of %d clock cells moved; the farthest was %.2f um past its row's last stack (%s)" \
     $moved $checked [expr {double($worst_before) / $dbu}] $worst_cell]
