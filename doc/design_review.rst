@@ -36,7 +36,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The clock-gate wrapper ORs the synchronized reset into every enable, as built. Control bits are never placed in a gated data group.
      - Gate-level bench runs from random and all-ones flop states. Four-state Icarus run with no control output unknown after reset.
-     - covered (runs r18 and r21): sign-off's gate-level runs (``gatesim``, 22 of 22) pass on each routed netlist, and the four-state run passes on the netlist of each scan shift simulation (``make xcheck``, also in CI on the synthesized netlist)
+     - covered (runs r18, r21 and r25): sign-off's gate-level runs (``gatesim``, 22 of 22) pass on each routed netlist, in run r25 on the final base's, and the four-state run passes on the netlist of each scan shift simulation (``make xcheck``, also in CI on the synthesized netlist)
    * - R4
      - The ready and valid outputs were flops with synchronous reset. At the first edge of reset a grant or DMA beat completed its handshake and was then discarded, and ``enc0_valid`` stayed high into reset.
      - high
@@ -72,7 +72,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The flow's constraints leave ``scan_en`` free, so hold repair covers the shift paths. The outline reserves room for about 3,000 hold buffers. The sign-off shift mode holds ``scan_en`` at 1 (S1).
      - Sign-off shift mode at FF after routing. Scan shift simulation through every chain.
-     - open: the sign-off shift mode at FF after routing misses hold on the same endpoints as the functional mode, three in run r18 (by up to 4.2 ps, two of them scan inputs) 48 in run r21 (by up to 11.2 ps) and 14 in run r24 (by up to 13.9 ps, DMA intake and staging registers), which no timing ECO round has yet repaired on a finished route (r23, r24); the scan shift simulation passes all eight chains on the routed netlists of r18, r21 and r24. The hold cells after the tree and repair are 3,597 (r18) and 4,520 (r21), over the 3,000 budgeted
+     - covered (run r25): on the final base after the timing ECO round, the sign-off shift mode meets hold at SS, TT and FF (+1.1 ps at FF), as the functional mode does, and the scan shift simulation passes all eight chains; the hold cells are 4,031, over the 3,000 budgeted (L2). Earlier: the sign-off shift mode at FF after routing missed hold on the same endpoints as the functional mode, three in run r18 (by up to 4.2 ps, two of them scan inputs) 48 in run r21 (by up to 11.2 ps) and 14 in run r24 (by up to 13.9 ps, DMA intake and staging registers), which no timing ECO round repaired on a finished route before r25 (r23, r24); the scan shift simulation passes all eight chains on the routed netlists of r18, r21 and r24. The hold cells after the tree and repair are 3,597 (r18) and 4,520 (r21), over the 3,000 budgeted
    * - S1
      - The sign-off shift mode held ``scan_en`` at 1, which was thought to leave the clock-gated flops without a clock in OpenSTA, so that a hold miss between two gated flops in a chain would not be reported.
      - high
@@ -114,7 +114,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - high
      - The macro branch is built from the register tree's buffer, with a trunk in the central channel that the flow lengthens while the least advance at FF stays at 75 ps or more on its estimate (``flow/post_cts.tcl``). The tree builder balances the gated branches by level (``-balance_levels``).
      - Run r14 after the tree and at global route: hold cells by type, utilization with spares, macro clock advance at SS and FF, the read registers' lag, macro input hold at FF. Sign-off timing at FF and SS.
-     - open: with the read registers in columns beside their banks and each read gate on its macro's clock buffer (runs r17 and r18), the hold cells are 3,597 (r13: 4,316) and the read registers follow their macros by 109.5 ps at FF and 185.9 ps at SS on the routed layout of r18; the macro clock advance is 75.9 ps at FF and 105.6 ps at SS there. Utilization with spares is 56.07% in r18 and 56.2% in r21 (the target check on the routed database), above the 50 to 54% window, about half a point of it from the output stage of L3. Attempts: the trunk on the macro branch (r14, r15), read gates on the macro branch alone (r16: 6,685 hold cells), the columns (r17, r18), and a finer trunk step with the pins of L1 (r20: 4,254 hold cells). Run r24 builds the tree without dummy loads (r22): 3,801 hold cells (3,230 ``HB4xp67``, 571 ``BUFx2``) and 55.87% at global route, against r21's 4,520 and 56.22% on the same placement
+     - open: with the read registers in columns beside their banks and each read gate on its macro's clock buffer (runs r17 and r18), the hold cells are 3,597 (r13: 4,316) and the read registers follow their macros by 109.5 ps at FF and 185.9 ps at SS on the routed layout of r18; the macro clock advance is 75.9 ps at FF and 105.6 ps at SS there. Utilization with spares is 56.07% in r18 and 56.2% in r21 (the target check on the routed database), above the 50 to 54% window, about half a point of it from the output stage of L3. Attempts: the trunk on the macro branch (r14, r15), read gates on the macro branch alone (r16: 6,685 hold cells), the columns (r17, r18), and a finer trunk step with the pins of L1 (r20: 4,254 hold cells). Run r24 builds the tree without dummy loads (r22): 3,801 hold cells (3,230 ``HB4xp67``, 571 ``BUFx2``) and 55.87% at global route, against r21's 4,520 and 56.22% on the same placement. Run r25 keeps the dummy loads again, because without them setup missed by 55.5 ps in r24's sign-off: 3,997 hold cells at global route and 4,031 after its timing ECO round, and 56.2% utilization with spares on the final base (target check)
    * - L3
      - The encoder ready (S5) reaches about 160 output register enables a lane, and 239 of them missed setup by up to 18.6 ps at SS in sign-off (run r11), one through a 102 ps delay cell on ``enc2_ready``. The port budgets count from the register nearest the mean clock arrival, and the output registers' clock edges were 63 to 83 ps after that register's early edge at FF (run r13, after the tree, on-chip variation included), so the short path from ``enc2_ready`` to lane 2's valid register got the delay cell. Lanes 1 and 2 also had their output stages away from the middle of their pins.
      - medium
@@ -126,13 +126,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - Each DMA data bit gets one buffer for its loads in the north bank row and one for the south row, at the centre of its loads, before the resizer (``flow/fanout_trees.tcl``). With the packers moved out of the bank field (L1), the bank read registers stay beside their bank, so the read gate's branch stays short.
      - Run r14 electrical report at global route. Sign-off slew and clock slew checks.
-     - open: the clock slew passes in sign-off in run r18. 17 pins are still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24)
+     - open: the clock slew passes in sign-off in run r18. 17 pins are still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24). Run r25's round was kept: 6 pins are over at SS (up to 322.7 ps) and 21 at FF (up to 327.1 ps) on the final base, on nets whose slew the round's route of every net made worse than its repair on the global routes foresaw. A trial that swapped three of their drivers to SLVT in place left 15 of the 26 pins over and was not kept (run r25)
    * - L5
      - Static IR drop was never computed: the spare gates of run r11 had no supply connection, and the M9 pitch and via stacks were not derived from the current.
      - medium
      - The supply of every cell is connected before the detailed route (``flow/supplies.tcl``). The grid is derived from the current in the specification's Power grid section.
      - Sign-off grid and ir checks.
-     - open: the straps of each net stand 5.4 um apart from run r21 on. Sign-off's drop on r21's routed layout is 1.03% on VDD and 2.26% on VSS, at a clock tree dummy load beside the level-4 buffer ``clkbuf_4_7_0_core_clk_regs`` on the east end of a rail in the 7.5 um channel between bank 3 and the first list macro, 3.8 um from the nearest VSS strap and 1.1 um from the nearest VDD strap (r18, at 10.8 um: 2.40% and 2.21% at clock cells on rail ends in the pair channels). Without dummy loads (run r24) the same buffer still drops 2.06% on VSS (VDD 1.02%), so that channel needs a VSS stack nearer its east end or the buffer kept off the rail end
+     - covered (run r25): ``flow/rail_ends.tcl`` moves every clock-net driver and dummy load more than 1.35 um past the last M9 stack of its row back within that reach before the repair after the tree (414 of 3,896 cells in r25). Sign-off's drop on the final base is 0.86% on VDD and 1.43% on VSS, the worst still at ``clkbuf_4_7_0_core_clk_regs``, now 2.2 um further west. Earlier: the straps of each net stand 5.4 um apart from run r21 on. Sign-off's drop on r21's routed layout is 1.03% on VDD and 2.26% on VSS, at a clock tree dummy load beside the level-4 buffer ``clkbuf_4_7_0_core_clk_regs`` on the east end of a rail in the 7.5 um channel between bank 3 and the first list macro, 3.8 um from the nearest VSS strap and 1.1 um from the nearest VDD strap (r18, at 10.8 um: 2.40% and 2.21% at clock cells on rail ends in the pair channels). Without dummy loads (run r24) the same buffer still drops 2.06% on VSS (VDD 1.02%), so that channel needs a VSS stack nearer its east end or the buffer kept off the rail end
    * - FP1
      - The change for L1 to L4 (strips, pins, DMA repeaters, macro clock branch, tree balancing, the flow's ready budget) was reviewed against the requirements and the specification before its run, by a reviewer who had no part in it. Verdict: accept with changes. Two faults would have stopped the run: the macro rows were split at the die's middle, which now lies in the north row, so every macro counted as south and the clock tree step would have failed; and the trunk loop could stop below R7's 60 ps.
      - high

@@ -258,6 +258,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 0 (router); sign-off routing, DRC and LVS pass
      - 55.87%
+   * - `r25 <r25_rail_ends.rst>`_
+     - 2026-12-22
+     - e804185
+     - GDS, timing ECO round (kept) and sign-off of the final base; B1 respin
+     - +2.7 (sign-off, SS)
+     - 0.00 (sign-off)
+     - +1.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 56.15%
 
 Sign-off record
 ---------------
@@ -265,8 +275,9 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r24 (the routed variant) and its ``qmux_b1``
-rows from r24's B1 respin (``signoff run signoff/qmux_b1.toml --record``).
+Its ``qmux`` rows come from run r25 (the final base, variant ``eco``) and
+its ``qmux_b1`` rows from r25's B1 respin (``signoff run
+signoff/qmux_b1.toml --record``).
 
 Checking the floorplan
 ----------------------
