@@ -4,7 +4,7 @@ Quetzal-MUX design review
 
 The plan was reviewed before design work, with only the requirements and the plan as input.
 Each case below was worked through step by step until it failed, and the plan was then fixed as the table says.
-Cases R1 to R9 come from that review, cases S1 to S5 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
+Cases R1 to R9 come from that review, cases S1 to S6 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
 
 Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the floorplan check script, the first clock tree run or a sign-off run.
 A case is covered when its tests pass, open while a test is missing or has not run, and wrong when the failing case does not occur with the tools as installed.
@@ -103,6 +103,12 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - The output gate opens whenever the buffer holds a beat, and a load enable on the output register takes the ready (``rtl/qmux_packer.sv``).
      - Bench (all eleven runs) and the lane unit bench on the changed RTL. Setup at SS after the tree (run r11).
      - open: the bench and the lane unit bench pass and the clock-gate enable no longer binds. The output registers' load enables met setup at SS at global route (+0.1 ps, run r11), but the sign-off run on the extracted layout finds 239 of them short by up to 18.6 ps at SS (one path carries a 102 ps hold delay cell on the ready input). The single output register was replaced by an output stage of two registers (L3)
+   * - S6
+     - The B1 respin routes again every net wired over a spare it uses, and holds every other net as special wiring while its changed nets are routed. In run r25 one such net, the output of lane 2's ``word_read_q[0]``, came out 2.6 fF heavier and missed setup by 14.5 ps at SS, and sign-off's routing check found 73 corner-spacing and end-of-line faults between rerouted and held wires (run r24: 80), which the router does not check against special wiring.
+     - medium
+     - None yet. The spare choice does not weigh the timing of the nets over a spare, and the route session has no other way to hold the untouched nets.
+     - B1 sign-off (slack, routing, DRC) on the final base.
+     - open (run r25): listed under the ``qmux_b1`` rows of ``signoff/pending``
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high

@@ -223,6 +223,13 @@ and ``make gds-xor-bad`` fails it, as it must, on a B1 GDS with one
 Release runs
 ------------
 
+Without ``--release``, ``signoff run signoff/qmux.toml -D variant=eco`` with
+the same pending list gives SIGNOFF OPEN: 27 checks passed, and clocks and
+electrical open under their rows, and ``signoff run signoff/qmux_b1.toml
+-D base=eco`` gives SIGNOFF OPEN: 25 checks passed, and routing, drc,
+slack, clocks and electrical open under the ``qmux_b1`` rows that this
+commit adds.
+
 On the final databases of this run, with ``signoff/pending`` of the
 commit that records it (the rows of slack and ir removed):
 

@@ -25,8 +25,9 @@ the generated records `runs/signoff.csv` and `scripts/spare_map.txt`, and
 `signoff/pending`.
 Sign-off of the final base (variant `eco`, after one timing ECO round) meets
 setup and hold at SS, TT and FF in both modes, and IR drop, routing, DRC,
-LVS and crossings pass. Two checks stay open, each with its row in
-signoff/pending: slew (6 pins at SS and 21 at FF up to 7.1 ps over 320 ps)
+LVS and crossings pass; with this commit's signoff/pending, `signoff run
+signoff/qmux.toml -D variant=eco` gives SIGNOFF OPEN (27 checks passed).
+Two checks stay open, each with its row in signoff/pending: slew (6 pins at SS and 21 at FF up to 7.1 ps over 320 ps)
 and the port registers' clock skew (67.8 ps against 47.15 ps). The
 project's target check misses utilization with spares (56.2% against 50
 to 54%). The B1 respin on the final base (variant `b1`) keeps every cell,
@@ -34,7 +35,9 @@ the clock tree and the layers up to V0, and its netlist is proved against
 the B1 RTL, but its sign-off fails: besides the base's two open checks,
 one rerouted net misses setup by 14.5 ps, and sign-off's routing and DRC
 checks find corner-spacing and end-of-line faults between rerouted and
-held wires.
+held wires. Each of these is listed under a `qmux_b1` row of
+signoff/pending, and `signoff run signoff/qmux_b1.toml -D base=eco` gives
+SIGNOFF OPEN (25 checks passed).
 
 Release 1.0 is therefore not a signed-off release. Its candidate is the
 commit that carries this README, whose flow files are those of e804185.
