@@ -26,10 +26,19 @@ ECO_ROUTE_END_ITERATION = 10
 # new wires and the coupling of the rerouted nets.
 ECO_HOLD_MARGIN ?= 3
 
+# Slew margin of the repair (percent of the limit)
+# The route session routes every net again. In run r25 that left 6 pins at
+# SS and 21 at FF over the 320 ps limit by up to 2.2%, after the round had
+# cleared every slew miss on the global routes. The repair therefore aims
+# 10% under the limit; on run r25's routed database that repaired 45 nets
+# with 47 buffers, where the round without a margin inserted 9.
+ECO_SLEW_MARGIN ?= 10
+
 ECO_MAKE = env TMPDIR=/tmp ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
   'ECO_CORNERS=$(ECO_CORNERS)' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+  FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+  SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 .PHONY: eco eco-bad
 

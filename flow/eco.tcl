@@ -44,35 +44,10 @@ proc eco_cells {} {
   return $cells
 }
 
-# Read one of sign-off's parasitics files, with read_spef's other arguments.
-# Sign-off writes a flat layout's names with a slash in them under
-# '*DIVIDER |', so the divider is taken from the file, as sign-off does.
-proc read_signoff_spef {name args} {
-  set spef [file join $::env(ECO_PARASITICS) $name.spef]
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  log_cmd read_spef {*}$args $spef
-  sta::set_path_divider /
-}
+source [file join $flow_dir eco_timing.tcl]
 
 # pair the flow's corners with sign-off's
-# Sign-off names its corners as the kit does (SS, TT, FF), the flow by
-# role (WC, BC).
-set spef_names [dict create {*}$::env(ECO_CORNERS)]
-foreach corner $::env(CORNERS) {
-  if {![dict exists $spef_names $corner]} {
-    utl::error FLW 861 "no sign-off corner given for the flow's corner $corner in ECO_CORNERS"
-  }
-}
-dict for {corner name} $spef_names {
-  set spef [file join $::env(ECO_PARASITICS) $name.spef]
-  if {![file exists $spef]} {
-    utl::error FLW 859 "no parasitics $spef"
-  }
-  # Sign-off must have extracted this database, or one written before it.
-  if {[file mtime $spef] < [file mtime $::env(ECO_BASE_DB)]} {
-    utl::error FLW 859 "$spef is older than $::env(ECO_BASE_DB)"
-  }
-}
+set spef_names [signoff_spef_names $::env(ECO_CORNERS) $::env(ECO_PARASITICS) $::env(ECO_BASE_DB)]
 
 # read the routed database
 source_env_var_if_exists PLATFORM_TCL
@@ -90,7 +65,7 @@ set block [ord::get_db_block]
 # layout. The report lists each unannotated driver on a line of its own,
 # indented by one space, ahead of the partly annotated ones.
 dict for {corner name} $spef_names {
-  read_signoff_spef $name -name check_$name
+  read_signoff_spef $::env(ECO_PARASITICS) $name -name check_$name
   tee -quiet -variable annotation [list report_parasitic_annotation -name check_$name -report_unannotated]
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
         -> unannotated listed partial]} {
@@ -128,28 +103,7 @@ dict for {corner name} $spef_names {
 }
 
 # read sign-off's parasitics for each corner, and the constraints
-# The port budgets count from the register nearest the mean clock arrival,
-# which needs the parasitics first. The timer then keeps the reduced model
-# it built for that, which the constraints' set_load doesn't reach, so the
-# parasitics are read again after them, as sign-off does.
-dict for {corner name} $spef_names {
-  read_signoff_spef $name -corner $corner
-}
-set ::clock_tree_built 1
-source $::env(QMUX_FLOW_SDC)
-source $::env(QMUX_SCAN_SDC)
-dict for {corner name} $spef_names {
-  read_signoff_spef $name -corner $corner
-}
-
-# time scan_en setup at the shift period, as after the tree
-set shift_period 10000
-set_max_delay $shift_period -from [get_ports scan_en]
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
-
-# time recovery, removal and clock gating, as sign-off does
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+read_signoff_timing $::env(ECO_PARASITICS) $spef_names
 set_dont_use $::env(DONT_USE_CELLS)
 eco_summary "before"
 
@@ -169,7 +123,9 @@ global_route -start_incremental
 # Hanging late leaves one buffer higher was tried here on run r21's routed
 # database (run r23): the level-3 nets then drove up to 11 long leaf wires,
 # their other branches came up to 50 ps later, and the routed round missed
-# setup by 54 ps and hold by 42 ps. The spread is only reported.
+# setup by 54 ps and hold by 42 ps. Splitting the level-4 nets whose leaf
+# buffers were reached far apart was tried on run r25's routed database
+# (run r26) and not kept. The spread is only reported.
 source [file join $flow_dir clock_advance.tcl]
 source [file join $flow_dir port_clock.tcl]
 set port_clocks [port_register_clocks]

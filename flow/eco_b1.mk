@@ -24,6 +24,33 @@ B1_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 # after the first only mend those nets.
 B1_ROUTE_END_ITERATION = 10
 
+# Sign-off's parasitics of the base: the parasitics folder of the base's
+# sign-off run, with each flow corner's sign-off corner
+B1_PARASITICS ?= $(ECO_B1_ROOT)/build/signoff/qmux/parasitics
+B1_CORNERS = WC SS BC FF
+
+# Spare choice: the penalty of each net wired over a spare (um, added to its
+# distance), and the setup and hold slack (ps) under which a net over a
+# spare keeps the spare for last
+B1_NET_PENALTY = 2
+B1_SETUP_GUARD = 30
+B1_HOLD_GUARD = 10
+
+# Mend rounds after the route: each checks the rerouted nets' wires with the
+# router's rule check, frees the nets of each fault between them and other
+# wires, and routes those again (flow/eco_mend.tcl). A last check counts what
+# is left.
+B1_MEND_ROUNDS = 2
+
+# Route the nets listed in $(1) on the design $(2).odb, .def and .guide into
+# 6_1_fill.odb, logged as $(3).
+define b1_route
+env ECO_EDITED=$(2) ECO_NETS=$(1) ECO_ROUTE_END_ITERATION=$(B1_ROUTE_END_ITERATION) \
+  ECO_DRC=$(B1_REPORTS)/$(3)_drc.rpt ECO_ANTENNAS=$(B1_REPORTS)/$(3)_antennas.log \
+  ECO_OUTPUT=$(B1_RESULTS)/6_1_fill.odb $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run \
+  RUN_SCRIPT=$(ECO_B1_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=$(3)
+endef
+
 .PHONY: eco-b1 b1-timing b1-synth b1-scan-shift b1-xcheck gds-xor gds-xor-bad spare-map
 
 # Edit and route the base's final database, then write the report, netlist
@@ -34,21 +61,33 @@ eco-b1:
 	@test -f $(B1_BASE_RESULTS)/scan_chains.txt || { echo "eco-b1: no $(B1_BASE_RESULTS)/scan_chains.txt"; exit 1; }
 	mkdir -p $(B1_RESULTS)
 	rm -f $(B1_RESULTS)/6_1_fill.* $(B1_RESULTS)/6_final.* $(B1_REPORTS)/eco_b1_*.txt
-	env ECO_B1_BASE_DB=$(B1_BASE_DB) $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run \
+	env ECO_B1_BASE_DB=$(B1_BASE_DB) ECO_B1_PARASITICS=$(abspath $(B1_PARASITICS)) 'ECO_B1_CORNERS=$(B1_CORNERS)' \
+	  ECO_B1_NET_PENALTY=$(B1_NET_PENALTY) ECO_B1_SETUP_GUARD=$(B1_SETUP_GUARD) ECO_B1_HOLD_GUARD=$(B1_HOLD_GUARD) \
+	  $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run \
 	  RUN_SCRIPT=$(ECO_B1_DIR)/eco_b1.tcl RUN_LOG_NAME_STEM=6_eco_b1_edit
-	env ECO_EDITED=$(B1_OBJECTS)/eco_b1_edited ECO_NETS=$(B1_REPORTS)/eco_b1_nets.txt \
-	  ECO_ROUTE_END_ITERATION=$(B1_ROUTE_END_ITERATION) ECO_DRC=$(B1_REPORTS)/6_eco_b1_drc.rpt \
-	  ECO_ANTENNAS=$(B1_REPORTS)/6_eco_b1_antennas.log ECO_OUTPUT=$(B1_RESULTS)/6_1_fill.odb \
-	  $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_b1_route
+	$(call b1_route,$(B1_REPORTS)/eco_b1_nets.txt,$(B1_OBJECTS)/eco_b1_edited,6_eco_b1_route)
 	test -f $(B1_RESULTS)/6_1_fill.odb
+	cp $(B1_REPORTS)/eco_b1_nets.txt $(B1_REPORTS)/eco_b1_mended_nets.txt
+	rm -f $(B1_REPORTS)/eco_b1_mend.txt
+	for round in $$(seq 1 $$(( $(B1_MEND_ROUNDS) + 1 ))); do \
+	  env ECO_MEND_DB=$(B1_RESULTS)/6_1_fill.odb ECO_MEND_NETS=$(B1_REPORTS)/eco_b1_mended_nets.txt \
+	    ECO_MEND_ROUND=$$round ECO_MEND_RECORD=$(B1_REPORTS)/eco_b1_mend.txt ECO_MEND_REPORTS=$(B1_REPORTS) \
+	    ECO_MEND_EDITED=$(B1_OBJECTS)/eco_b1_mend ECO_MEND_FREED=$(B1_REPORTS)/eco_b1_mend_$$round.txt \
+	    $(B1_MAKE) NUM_CORES=$(B1_ROUTE_CORES) run RUN_SCRIPT=$(ECO_B1_DIR)/eco_mend.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_b1_mend_$$round || exit 1; \
+	  test -f $(B1_REPORTS)/eco_b1_mend_$$round.txt || exit 1; \
+	  if [ ! -s $(B1_REPORTS)/eco_b1_mend_$$round.txt ] || [ $$round -gt $(B1_MEND_ROUNDS) ]; then break; fi; \
+	  $(call b1_route,$(B1_REPORTS)/eco_b1_mend_$$round.txt,$(B1_OBJECTS)/eco_b1_mend,6_eco_b1_mend_route_$$round) || exit 1; \
+	  sort -u $(B1_REPORTS)/eco_b1_mended_nets.txt $(B1_REPORTS)/eco_b1_mend_$$round.txt -o $(B1_REPORTS)/eco_b1_mended_nets.txt; \
+	done
+	cat $(B1_REPORTS)/eco_b1_mend.txt
 	cp $(B1_BASE_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 	cp $(B1_BASE_RESULTS)/scan_chains.txt $(B1_RESULTS)/scan_chains.txt
 	$(B1_MAKE) NUM_CORES=$(B1_CORES) do-6_report do-gds
 	cp $(B1_RESULTS)/6_1_fill.sdc $(B1_RESULTS)/6_final.sdc
 	@echo "eco-b1: spare cells by change"
 	@grep -v '^#' $(B1_REPORTS)/eco_b1_spares.txt | cut -d' ' -f1 | sort | uniq -c
-	@echo "eco-b1: $$(grep -vc '^#' $(B1_REPORTS)/eco_b1_nets.txt) nets rerouted"
+	@echo "eco-b1: $$(grep -vc '^#' $(B1_REPORTS)/eco_b1_mended_nets.txt) nets rerouted, $$(grep -vc '^#' $(B1_REPORTS)/eco_b1_nets.txt) of them in the first route"
 
 # Time the B1 database at both corners, as the back end does.
 b1-timing:

@@ -1,11 +1,20 @@
 # B1 metal-only ECO
 
+source $::env(SCRIPTS_DIR)/util.tcl
 set started [clock seconds]
+set flow_dir [file dirname [file normalize [info script]]]
 set edited $::env(OBJECTS_DIR)/eco_b1_edited
 set nets_listing $::env(REPORTS_DIR)/eco_b1_nets.txt
 
+# sign-off's parasitics of the base, for the flow's corners
+source [file join $flow_dir eco_timing.tcl]
+set spef_names [signoff_spef_names $::env(ECO_B1_CORNERS) $::env(ECO_B1_PARASITICS) $::env(ECO_B1_BASE_DB)]
+
 # edit the base's final database
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_B1_BASE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 901 "B1 ECO on $::env(ECO_B1_BASE_DB): [llength [$block getInsts]] instances"
@@ -142,6 +151,80 @@ foreach index [lsearch -all -regexp $inst_names {^spare_\d+_}] {
 }
 utl::info FLW 904 "[llength $spares] free spare cells"
 
+# weigh each free spare by the nets wired over it
+# A used spare's pins take new wires, so each net wired over it on M1 or M2
+# is routed again (see below). In run r25's respin one such net was the
+# output of a lane-2 packer register that met setup by 8.4 ps, and its new
+# route cost 13 ps. A spare is therefore chosen by its distance plus a
+# penalty for each net over it, and one under a net with little slack in
+# the base's sign-off timing is taken only where no other spare is left.
+source [file join $flow_dir eco_neighbours.tcl]
+read_signoff_timing $::env(ECO_B1_PARASITICS) $spef_names
+set over_spares [nets_over_each_cell $spares {}]
+
+# Return the worst setup and hold slack (ps, at any corner) over the pins of
+# a net; a pin that no path reaches counts as 1e9.
+proc net_slacks {net} {
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 929 "the timer has no pin $pin_name"
+    }
+    foreach {kind value} [list setup [get_property $pin slack_max] hold [get_property $pin slack_min]] {
+      if {[string is double -strict $value]} {
+        set $kind [expr {min([set $kind], $value)}]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+set net_penalty [expr {round($::env(ECO_B1_NET_PENALTY) * $dbu)}]
+set setup_guard $::env(ECO_B1_SETUP_GUARD)
+set hold_guard $::env(ECO_B1_HOLD_GUARD)
+set net_slacks [dict create]
+set spare_costs [dict create]
+set spare_critical [dict create]
+dict for {name nets} $over_spares {
+  set critical {}
+  foreach net_name $nets {
+    if {![dict exists $net_slacks $net_name]} {
+      dict set net_slacks $net_name [net_slacks [$block findNet $net_name]]
+    }
+    lassign [dict get $net_slacks $net_name] setup hold
+    if {$setup < $setup_guard || $hold < $hold_guard} {
+      lappend critical $net_name
+    }
+  }
+  dict set spare_costs $name [expr {$net_penalty * [llength $nets]}]
+  if {[llength $critical]} {
+    dict set spare_critical $name $critical
+  }
+}
+utl::info FLW 927 "[dict size $over_spares] free spares with nets over them, [dict size $spare_critical] under a net\
+  with less than $::env(ECO_B1_SETUP_GUARD) ps of setup or $::env(ECO_B1_HOLD_GUARD) ps of hold slack"
+
+# Return a free spare's cost at a point: {critical distance}, to be
+# compared in that order, with the distance in database units plus the
+# penalty of the nets over it.
+proc spare_cost {inst x y} {
+  set name [$inst getName]
+  lassign [centre $inst] inst_x inst_y
+  set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+  if {[dict exists $::spare_costs $name]} {
+    incr distance [dict get $::spare_costs $name]
+  }
+  return [list [dict exists $::spare_critical $name] $distance]
+}
+
+proc cost_below {cost best} {
+  lassign $cost critical distance
+  lassign $best best_critical best_distance
+  return [expr {$critical < $best_critical || ($critical == $best_critical && $distance < $best_distance)}]
+}
+
 # Each function lists the spare masters that give it, with the pins to use.
 # The other inputs stay on the tie, which is low.
 set functions {
@@ -179,27 +262,36 @@ proc attach {iterm net} {
   $net setDoNotTouch $net_held
 }
 
-# Take the free spare nearest a point that gives a function, wire its inputs
+# Say when a chosen spare lies under a net with little slack.
+proc spare_warn {inst} {
+  set name [$inst getName]
+  if {[dict exists $::spare_critical $name]} {
+    utl::warn FLW 928 "$name lies under nets with little slack, and no other spare was left:\
+      [dict get $::spare_critical $name]"
+  }
+}
+
+# Take the free spare of least cost at a point that gives a function, wire its inputs
 # and drive a new net; return that net.
 proc spare_gate {change function x y inputs name} {
   set choices [dict get $::functions $function]
   set best ""
-  set best_distance 0
+  set best_cost {}
   foreach inst $::spares {
     set master [[$inst getMaster] getName]
     if {![dict exists $choices $master] || [dict exists $::used [$inst getName]]} {
       continue
     }
-    lassign [centre $inst] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set cost [spare_cost $inst $x $y]
+    if {$best eq "" || [cost_below $cost $best_cost]} {
       set best $inst
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
     utl::error FLW 905 "no free spare left for $function"
   }
+  spare_warn $best
   dict set ::used [$best getName] [list $change $function]
   foreach pin [dict get $choices [[$best getMaster] getName]] net $inputs {
     attach [$best findITerm $pin] $net
@@ -357,7 +449,7 @@ set read_flop [find_inst {^u_cfg_bridge\.read_hold\[2\]}]
 lassign [centroid [concat $status_flops $read_flop]] x y
 
 set flag ""
-set best_distance 0
+set best_cost {}
 foreach inst $spares {
   if {[$inst findITerm CLK] eq "NULL" || [dict exists $used [$inst getName]]} {
     continue
@@ -366,16 +458,16 @@ foreach inst $spares {
   if {[clock_source [[$inst findITerm CLK] getNet]] ne "core_clk" || $scan_input eq "NULL" || [is_tie $scan_input]} {
     continue
   }
-  lassign [centre $inst] inst_x inst_y
-  set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-  if {$flag eq "" || $distance < $best_distance} {
+  set cost [spare_cost $inst $x $y]
+  if {$flag eq "" || [cost_below $cost $best_cost]} {
     set flag $inst
-    set best_distance $distance
+    set best_cost $cost
   }
 }
 if {$flag eq ""} {
   utl::error FLW 908 "no free spare flop on an ungated core_clk leaf and in a scan chain"
 }
+spare_warn $flag
 dict set used [$flag getName] [list B flop]
 utl::info FLW 909 "B: flop [$flag getName] at ([join [microns $flag] {, }]) um on clock leaf\
   [[pin_net $flag CLK] getName], scan input [[pin_net $flag SI] getName]"
@@ -482,7 +574,6 @@ utl::info FLW 914 "connected $supply_pins supply pins of used spares"
 # The route session holds every net it does not route. A wire of another net
 # on M2 over a spare's pin that was on no net in the base was shorted to the
 # new net in a trial on run r21's base, so such nets are routed again too.
-source [file join [file dirname [file normalize [info script]]] eco_neighbours.tcl]
 set neighbours [nets_over_cells [lmap name [dict keys $used] {$block findInst $name}] $touched]
 foreach name $neighbours {
   dict set touched $name 1

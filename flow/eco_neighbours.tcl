@@ -1,18 +1,29 @@
 # Nets wired over cells
 
-proc eco_overlaps {rects x0 y0 x1 y1} {
-  foreach rect $rects {
+# Return the names of the cells whose boxes, each given as {rect name},
+# overlap a rectangle.
+proc eco_overlaps {boxes x0 y0 x1 y1} {
+  set hits {}
+  foreach entry $boxes {
+    lassign $entry rect name
     lassign $rect a0 b0 a1 b1
     if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-      return 1
+      lappend hits $name
     }
   }
-  return 0
+  return $hits
 }
 
 # Return the signal nets, other than those in the dict skip, that have a
 # wire on M1 or M2, or a cut from M1 or M2, over one of the cells.
 proc nets_over_cells {cells skip} {
+  return [lsort -unique [concat {*}[dict values [nets_over_each_cell $cells $skip]]]]
+}
+
+# Return a dict of each cell's name to the signal nets, other than those in
+# the dict skip, that have a wire on M1 or M2, or a cut from M1 or M2, over
+# it. Cells with no such net are left out.
+proc nets_over_each_cell {cells skip} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {10 * $dbu}]
@@ -26,12 +37,12 @@ proc nets_over_cells {cells skip} {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     for {set x [expr {[lindex $rect 0] / $bin}]} {$x <= [lindex $rect 2] / $bin} {incr x} {
       for {set y [expr {[lindex $rect 1] / $bin}]} {$y <= [lindex $rect 3] / $bin} {incr y} {
-        dict lappend boxes "$x $y" $rect
+        dict lappend boxes "$x $y" [list $rect [$inst getName]]
       }
     }
   }
 
-  set found {}
+  set found [dict create]
   set walker [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
@@ -70,10 +81,10 @@ proc nets_over_cells {cells skip} {
       continue
     }
 
-    # look for a shape on M1 or M2 over a cell
+    # look for shapes on M1 or M2 over the cells
     odb::dbWirePathItr_begin $walker $wire
-    set hit 0
-    while {!$hit && [odb::dbWirePathItr_getNextPath $walker $path]} {
+    set hits [dict create]
+    while {[odb::dbWirePathItr_getNextPath $walker $path]} {
       while {[odb::dbWirePathItr_getNextShape $walker $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
@@ -88,14 +99,13 @@ proc nets_over_cells {cells skip} {
         if {$layer ni {M1 M2}} {
           continue
         }
-        if {[eco_overlaps $near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          set hit 1
-          break
+        foreach name [eco_overlaps $near [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+          dict set hits $name 1
         }
       }
     }
-    if {$hit} {
-      lappend found [$net getName]
+    foreach name [dict keys $hits] {
+      dict lappend found $name [$net getName]
     }
   }
   return $found
