@@ -4,7 +4,7 @@ Quetzal-MUX design review
 
 The plan was reviewed before design work, with only the requirements and the plan as input.
 Each case below was worked through step by step until it failed, and the plan was then fixed as the table says.
-Cases R1 to R9 come from that review, cases S1 to S6 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
+Cases R1 to R9 come from that review, cases S1 to S7 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
 
 Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the floorplan check script, the first clock tree run or a sign-off run.
 A case is covered when its tests pass, open while a test is missing or has not run, and wrong when the failing case does not occur with the tools as installed.
@@ -106,9 +106,15 @@ A case is covered when its tests pass, open while a test is missing or has not r
    * - S6
      - The B1 respin routes again every net wired over a spare it uses, and holds every other net as special wiring while its changed nets are routed. In run r25 one such net, the output of lane 2's ``word_read_q[0]``, came out 2.6 fF heavier and missed setup by 14.5 ps at SS, and sign-off's routing check found 73 corner-spacing and end-of-line faults between rerouted and held wires (run r24: 80), which the router does not check against special wiring.
      - medium
-     - None yet. The spare choice does not weigh the timing of the nets over a spare, and the route session has no other way to hold the untouched nets.
+     - The edit chooses each spare by its distance plus 2 um for each net wired over it, and takes a spare under a net with less than 30 ps of setup or 10 ps of hold slack in the base's sign-off timing only where no other is left (``flow/eco_b1.tcl``). Two mend rounds after the route run the router's own rule check on the routed database, free both nets of each fault between a rerouted net and another, and route them again (``flow/eco_mend.tcl``).
      - B1 sign-off (slack, routing, DRC) on the final base.
-     - open (run r25): listed under the ``qmux_b1`` rows of ``signoff/pending``
+     - open (run r26): the rerouted neighbour nets fell from 102 to 58 and the neighbour net's setup miss is gone, but the new choice took change A's credit compare in lane 2 further from its path, which now misses setup by 38.4 ps; the mend rounds took the faults from 47 to 25 in the flow's checks, and sign-off finds 24 routing faults and 5 DRC markers (r25: 73 and 23), since each round again holds every other net as special wiring. The mend check read the whole block into the router at about 34 GB. Listed under the ``qmux_b1`` rows of ``signoff/pending``
+   * - S7
+     - The port registers' clock arrivals spread beyond 5% of the period (47.15 ps) around their mean: the grant descriptor registers, which take the grant inputs on the west edge, sit on leaf buffers at the far end of the level-4 net of ``clkbuf_4_2_0_core_clk_regs``. That buffer stands at (60.3, 126.8) um, east of its 17 leaf buffers, and on run r25's routed variant its net reached them from 371 to 431 ps at SS, so the registers on the western leaves are clocked about 67 ps after the mean (runs r21 to r26: 57.4 to 67.8 ps).
+     - medium
+     - None kept. Hanging the late leaves one level higher (run r23) loaded the level-3 nets and missed setup by 54 ps; splitting the late half of each such net onto a copy of its driver at their centre (run r26, a trial on r25's routed variant) gained 18 ps on the placement's estimate, short of the limit, left 18 setup and 77 hold misses before repair, and the repair could not run on the mixed parasitics. The tree stage itself (the level-4 buffer's place or a cluster of the west-edge leaves) is the untried cause-level fix, and needs a new tree and route.
+     - Sign-off clocks check (port skew) at SS, TT and FF.
+     - open (run r26): 66.7 ps at SS, 39 of 1,337 port registers outside; listed in ``signoff/pending``
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high
@@ -132,7 +138,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - Each DMA data bit gets one buffer for its loads in the north bank row and one for the south row, at the centre of its loads, before the resizer (``flow/fanout_trees.tcl``). With the packers moved out of the bank field (L1), the bank read registers stay beside their bank, so the read gate's branch stays short.
      - Run r14 electrical report at global route. Sign-off slew and clock slew checks.
-     - open: the clock slew passes in sign-off in run r18. 17 pins are still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24). Run r25's round was kept: 6 pins are over at SS (up to 322.7 ps) and 21 at FF (up to 327.1 ps) on the final base, on nets whose slew the round's route of every net made worse than its repair on the global routes foresaw. A trial that swapped three of their drivers to SLVT in place left 15 of the 26 pins over and was not kept (run r25)
+     - covered (run r26): the timing ECO round now repairs slew and capacitance 10% under the limits (``ECO_SLEW_MARGIN`` in ``flow/eco.mk``), and sign-off of the final base finds no pin over the slew limit at any corner in either mode (worst 308.8 ps at SS, 311.3 ps at FF). Earlier: the clock slew passes in sign-off in run r18. 17 pins were still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24). Run r25's round was kept: 6 pins are over at SS (up to 322.7 ps) and 21 at FF (up to 327.1 ps) on the final base, on nets whose slew the round's route of every net made worse than its repair on the global routes foresaw. A trial that swapped three of their drivers to SLVT in place left 15 of the 26 pins over and was not kept (run r25)
    * - L5
      - Static IR drop was never computed: the spare gates of run r11 had no supply connection, and the M9 pitch and via stacks were not derived from the current.
      - medium

@@ -268,6 +268,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 0 (router); sign-off routing, DRC and LVS pass
      - 56.15%
+   * - `r26 <r26_slew_margin.rst>`_
+     - 2026-12-23
+     - a69bf39
+     - sign-off extraction, timing ECO round with a slew margin (kept) and sign-off of the final base on r25's routes; B1 respin with the new spare choice and mend rounds
+     - +3.4 (sign-off, SS)
+     - 0.00 (sign-off)
+     - +0.9 (sign-off, FF)
+     - 0 (global route, r25)
+     - 0 (router); sign-off routing, DRC and LVS pass
+     - 56.16%
 
 Sign-off record
 ---------------
@@ -275,8 +285,8 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r25 (the final base, variant ``eco``) and
-its ``qmux_b1`` rows from r25's B1 respin (``signoff run
+Its ``qmux`` rows come from run r26 (the final base, variant ``eco``) and
+its ``qmux_b1`` rows from r26's B1 respin (``signoff run
 signoff/qmux_b1.toml --record``).
 
 Checking the floorplan

@@ -2,32 +2,32 @@ name,figure,value
 qmux,bench_bytes_per_cycle,42.181
 qmux,bench_cycles,3686
 qmux,bench_lane_bytes_per_cycle,14.06
-qmux,cell_area_um2,13155.6
+qmux,cell_area_um2,13158.6
 qmux,core_area_um2,46376.1
 qmux,die_area_um2,48372.9
 qmux,excepted_endpoints,432
 qmux,exceptions,20
-qmux,hold_slack_ns,0.001074
+qmux,hold_slack_ns,0.000886
 qmux,max_delays_ns,10.943
 qmux,period_ns,0.943
-qmux,power_mw,114.026
-qmux,setup_slack_ns,0.002677
+qmux,power_mw,114.011
+qmux,setup_slack_ns,0.003355
 qmux,synth_cells,68996
 qmux,timed_endpoints,81290
-qmux,wire_length_um,673953
+qmux,wire_length_um,673053
 qmux_b1,bench_bytes_per_cycle,38.211
 qmux_b1,bench_cycles,4069
 qmux_b1,bench_lane_bytes_per_cycle,12.737
-qmux_b1,cell_area_um2,13155.6
+qmux_b1,cell_area_um2,13158.6
 qmux_b1,core_area_um2,46376.1
 qmux_b1,die_area_um2,48372.9
 qmux_b1,excepted_endpoints,436
 qmux_b1,exceptions,20
-qmux_b1,hold_slack_ns,0.000944
+qmux_b1,hold_slack_ns,0.000925
 qmux_b1,max_delays_ns,10.943
 qmux_b1,period_ns,0.943
-qmux_b1,power_mw,113.209
-qmux_b1,setup_slack_ns,-0.014517
+qmux_b1,power_mw,113.196
+qmux_b1,setup_slack_ns,-0.038432
 qmux_b1,synth_cells,69026
 qmux_b1,timed_endpoints,81292
-qmux_b1,wire_length_um,675214
+qmux_b1,wire_length_um,674675

@@ -8,87 +8,101 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r25_eco_layout.png" alt="Cell density of run r25's final base layout" width="200">
+<img src="runs/r26_eco_layout.png" alt="Cell density of run r26's final base layout" width="200">
 
-Cell density of run r25's final base layout: the eight banks in facing
+Cell density of run r26's final base layout: the eight banks in facing
 pairs with their read registers in columns beside them, the list macros
 east of them, lanes 0 and 1 in the north strip and lane 2 in the south. The
 layout is routed and drawn, but not signed off.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run r25,
-`make signoff` in a clean worktree at commit e804185 (restarted once at the
-clock tree stage after a script error; runs/r25_rail_ends.rst gives the
-details). The commits after e804185 change only documents, run records,
-the generated records `runs/signoff.csv` and `scripts/spare_map.txt`, and
-`signoff/pending`.
-Sign-off of the final base (variant `eco`, after one timing ECO round) meets
-setup and hold at SS, TT and FF in both modes, and IR drop, routing, DRC,
-LVS and crossings pass; with this commit's signoff/pending, `signoff run
-signoff/qmux.toml -D variant=eco` gives SIGNOFF OPEN (27 checks passed).
-Two checks stay open, each with its row in signoff/pending: slew (6 pins at SS and 21 at FF up to 7.1 ps over 320 ps)
-and the port registers' clock skew (67.8 ps against 47.15 ps). The
-project's target check misses utilization with spares (56.2% against 50
-to 54%). The B1 respin on the final base (variant `b1`) keeps every cell,
-the clock tree and the layers up to V0, and its netlist is proved against
-the B1 RTL, but its sign-off fails: besides the base's two open checks,
-one rerouted net misses setup by 14.5 ps, and sign-off's routing and DRC
-checks find corner-spacing and end-of-line faults between rerouted and
-held wires. Each of these is listed under a `qmux_b1` row of
-signoff/pending, and `signoff run signoff/qmux_b1.toml -D base=eco` gives
-SIGNOFF OPEN (25 checks passed).
+The block is **not signed off**. The figures below come from run r26,
+`make signoff` at commit a69bf39 in the worktree of run r25. Its build
+folder held r25's synthesis, placement, clock tree and routes, which make
+found up to date, so every step from sign-off's extraction of the routed
+variant on ran again (runs/r26_slew_margin.rst gives the details; the
+placement, tree and route figures are r25's). The commits after a69bf39
+change only documents, run records, the generated records
+`runs/signoff.csv` and `scripts/spare_map.txt`, and `signoff/pending`.
+
+Sign-off of the final base (variant `eco`, after one timing ECO round that
+repairs slew 10% under the limit) meets setup (+3.4 ps at SS) and hold
+(+0.9 ps at FF) at SS, TT and FF in both modes, the slew and capacitance
+limits at every corner, IR drop, routing, DRC, LVS and crossings. One check
+stays open, with its row in signoff/pending: the port registers' clock
+skew (66.7 ps against 47.15 ps). The record run of `make signoff` gave
+SIGNOFF FAIL (26 passed; electrical failed only because its pending row had
+nothing left to cover, and the row is removed since). The project's target
+check misses utilization with spares (56.2% against 50 to 54%).
+The B1 respin on the final base (variant `b1`) keeps every cell, the
+clock tree and the layers up to V0, its netlist is proved against the B1
+RTL, and it meets hold, slew and IR drop, but its sign-off fails: besides
+the base's port skew, change A's own lane-2 path through the new credit
+compare misses setup by 38.4 ps, and sign-off's routing and DRC checks find
+24 and 5 corner-spacing and end-of-line faults between rerouted and held
+wires (r25: 73 and 23). Each is listed under a `qmux_b1` row of
+signoff/pending. `make signoff` stopped in this run's B1 step when the
+kernel ended its first mend check for want of memory (a sign-off run had
+been started beside it); the B1 steps of its recipe were then run again by
+hand in the same folder at the same commit, and the B1 figures come from
+that (runs/r26_slew_margin.rst).
 
 Release 1.0 is therefore not a signed-off release. Its candidate is the
-commit that carries this README, whose flow files are those of e804185.
-On run r25's final databases, with this commit's signoff/pending,
+commit that carries this README, whose flow files are those of a69bf39.
+On run r26's final databases, with this commit's signoff/pending,
 `signoff run signoff/qmux.toml -D variant=eco --release` gave SIGNOFF FAIL
-(27 checks passed; failed: clocks, electrical), and
-`signoff run signoff/qmux_b1.toml -D base=eco --release` gave SIGNOFF FAIL
-(25 passed; failed: routing, drc, slack, clocks, electrical). The hand-off
-views of both variants build (`make views`, doc/integration.rst).
+(28 checks passed; failed: clocks), and
+`signoff run signoff/qmux_b1.toml -D base=eco --release` had not finished
+when this README was written.
+Both ran with `-j 4` in a worktree whose build folder was run r26's; the
+base run read the pending list of commit 57690d4 and the B1 run that of
+20a2d11, whose rows are this commit's. The hand-off views of both variants build
+from r26's databases and pass `make views-check` (`make views`,
+doc/integration.rst).
 runs/README.rst lists every run, and doc/design_review.rst every open case.
 
-| Target | Specification | Base: measured | Run | B1 (on r25) |
+| Target | Specification | Base: measured | Run | B1 (on r26) |
 |---|---|---|---|---|
 | Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload` | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 | 3 |
-| Cells | about 50,000 | 68,996 after synthesis, 80,134 placed with spares, hold cells and tree | r25 | 69,026 in the B1 synthesis; no cell added |
-| core_clk at SS, setup | 943 ps | met, +2.7 ps (r24: -55.5 ps) | r25 | -14.5 ps on 2 endpoints of lane 2's packer stage registers, through a register output net that B1 rerouted because it ran over a used spare |
-| Hold at FF | met | met, +1.1 ps (r24: -13.9 ps) | r25 | met, +0.9 ps |
-| Slew | 320 ps | 6 pins over at SS (up to 322.7 ps), 21 at FF (up to 327.1 ps); r24: 73 at SS, up to 351.5 ps | r25 | the base's 6 and 21 pins |
-| Clock slew at TT (L4) | 60 ps | met, 40.9 ps | r25 | met, 40.9 ps |
-| Port skew | within 5% of the period (47.15 ps) of the mean | 67.8 ps at SS, 41 of 1,337 port registers outside, the grant descriptor registers latest (r24: 66.6 ps) | r25 | 67.6 ps |
-| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); no ready path misses in sign-off (r25) | r17, r25 | met |
-| Utilization with spares | 50 to 54% | 56.2% (`make check-targets` on the final base) | r25 | no cell added |
-| Hold cells | about 3,000 | 4,031 (3,312 `HB4xp67`, 718 `BUFx2`, one `BUFx3`) | r25 | no cell added |
-| Macro clock advance at FF (R7) | at least 60 ps | 102.4 ps least over the issue registers (target check, extracted); 68.4 ps on the flow's estimate | r25 | clock tree kept |
-| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r25 | kept |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.05% (262 groups), largest 16.8 um | r25 | 36 spares used (15 for Change A, 21 for Change B, three of them buffers on the truncation flags) |
-| Vt mix | SLVT at most 25% of cells | 3.4% (2,704 of 80,134) | r25 | kept |
+| Cells | about 50,000 | 68,996 after synthesis, 80,172 placed with spares, hold cells and tree | r26 | 69,026 in the B1 synthesis; no cell added |
+| core_clk at SS, setup | 943 ps | met, +3.4 ps (r25: +2.7 ps, r24: -55.5 ps) | r26 | -38.4 ps on 3 endpoints, on change A's own lane-2 path through the new credit compare to `bank_req_valid` (r25: -14.5 ps on a rerouted neighbour net) |
+| Hold at FF | met | met, +0.9 ps (r25: +1.1 ps, r24: -13.9 ps) | r26 | met, +0.9 ps |
+| Slew | 320 ps | met at every corner, worst 308.8 ps at SS and 311.3 ps at FF (r25: 6 pins over at SS, up to 322.7 ps, and 21 at FF, up to 327.1 ps) | r26 | met, worst 311.4 ps at FF |
+| Clock slew at TT (L4) | 60 ps | met, 40.7 ps | r26 | met, 40.7 ps |
+| Port skew | within 5% of the period (47.15 ps) of the mean | 66.7 ps at SS, 39 of 1,337 port registers outside, the grant descriptor registers latest (r25: 67.8 ps) | r26 | 66.8 ps |
+| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); no ready path misses in sign-off (r26) | r17, r26 | met |
+| Utilization with spares | 50 to 54% | 56.2% (`make check-targets` on the final base) | r26 | no cell added |
+| Hold cells | about 3,000 | 4,031 (3,312 `HB4xp67`, 718 `BUFx2`, one `BUFx3`) | r26 | no cell added |
+| Macro clock advance at FF (R7) | at least 60 ps | 101.4 ps least over the issue registers (target check, extracted); 67.6 ps on the flow's estimate | r26 | clock tree kept |
+| Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r26 | kept |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.05% (262 groups), largest 16.8 um | r26 | 36 spares used (15 for Change A, 21 for Change B, three of them buffers on the truncation flags), none under a net with little slack |
+| Vt mix | SLVT at most 25% of cells | 3.4% (2,741 of 80,172) | r26 | kept |
 | Stop-flag slack (B1 site) | at least 60 ps in base | 118.9 ps at placement (walker `bank_req_valid`) | r08 | not timed on its own |
-| Coverage | 90% of lines and branches | 100% and 100% | CI, r25 | |
-| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, CI and r25 | |
-| Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch, a buffer at each scan output; shift simulation and the four-state reset check pass | r25 | shift simulation and reset check pass |
-| Crossings | clean | passes | r25 | passes |
-| Detailed route | clean | clean after eight passes in 69 minutes; the ECO round's route of every net clean in 71 minutes | r25 | 192 nets rerouted, clean in the router's view; sign-off's routing check finds 73 faults (corner spacing and end-of-line rules) between rerouted and held wires |
-| DRC | clean | passes (103 of 512 windows) | r25 | 23 markers in 103 of 512 windows (M2 and M3 corner spacing) |
-| LVS | clean | passes | r25 | passes |
-| IR drop | at most 2% per rail | VDD 0.86%, VSS 1.43% (r24: 1.02% and 2.06%) | r25 | VDD 0.86%, VSS 1.47% |
+| Coverage | 90% of lines and branches | 100% and 100% | CI, r26 | |
+| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, CI and r26 | |
+| Scan | eight chains balanced within one flop | 8 chains of 2,454 and 2,455 flops, one lockup latch, a buffer at each scan output; shift simulation and the four-state reset check pass | r26 | shift simulation and reset check pass |
+| Crossings | clean | passes | r26 | passes |
+| Detailed route | clean | clean after eight passes in 69 minutes (r25); the ECO round's route of every net clean after eight passes in 80 minutes | r25, r26 | 213 nets rerouted (150 in the first route, the rest in two mend rounds), clean in the router's view; sign-off's routing check finds 24 faults (corner spacing on M2 and M3, end-of-line on M5) between rerouted and held wires (r25: 73) |
+| DRC | clean | passes (103 of 512 windows) | r26 | 5 markers in 103 of 512 windows (M2 and M3 corner spacing; r25: 23) |
+| LVS | clean | passes | r26 | passes |
+| IR drop | at most 2% per rail | VDD 0.86%, VSS 1.42% (r24: 1.02% and 2.06%) | r26 | VDD 0.86%, VSS 1.46% |
 | Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal on the 17 layers up to V0 |
-| Power | | 114.0 mW on the workload | r25 | 113.2 mW |
+| Power | | 114.0 mW on the workload | r26 | 113.2 mW |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with its runs, the unit benches, the B1 bench, coverage and mutants in CI,
-the constraints of both modes, and, in run r25's sign-off of the final
+the constraints of both modes, and, in run r26's sign-off of the final
 base, the netlist checks (size, structure, equiv, rtl, gatesim), setup and
-hold at every corner in both modes, crossings, placement, macros, grid,
-routing, DRC, LVS, IR drop, power, corners, parasitics, sdc, constrained
-and exceptions. What is open: slew and port skew in sign-off
-(signoff/pending gives each with its cause), utilization with spares
-(56.2% against 50 to 54%, attempts recorded in doc/design_review.rst, case
-L2), B1's setup miss and its route and DRC faults against the held wiring and the cases listed in doc/design_review.rst.
+hold at every corner in both modes, slew and capacitance, crossings,
+placement, macros, grid, routing, DRC, LVS, IR drop, power, corners,
+parasitics, sdc, constrained and exceptions. What is open: the port
+registers' clock skew in sign-off (signoff/pending gives its cause and
+attempts), utilization with spares (56.2% against 50 to 54%, attempts
+recorded in doc/design_review.rst, case L2), B1's setup miss on change A's path and its route and DRC faults against the held wiring, and the cases listed
+in doc/design_review.rst.
 
 ## RTL freeze
 
