@@ -193,8 +193,10 @@ report, shortened::
 databases, and ``make views-check`` passes on both.
 
 ``signoff run signoff/qmux_b1.toml -D base=eco --release`` on the B1
-database, with the ``qmux_b1`` rows of commit 20a2d11, had not finished
-when this record was written.
+database, with the ``qmux_b1`` rows of commit 20a2d11, gave SIGNOFF FAIL
+with 25 checks passed; failed: routing, drc, slack, clocks and record. The
+record check failed because that commit's ``runs/signoff.csv`` still held
+r25's B1 figures, which this record's commit replaces.
 
 
 Trials on run r25's databases

@@ -53,8 +53,9 @@ commit that carries this README, whose flow files are those of a69bf39.
 On run r26's final databases, with this commit's signoff/pending,
 `signoff run signoff/qmux.toml -D variant=eco --release` gave SIGNOFF FAIL
 (28 checks passed; failed: clocks), and
-`signoff run signoff/qmux_b1.toml -D base=eco --release` had not finished
-when this README was written.
+`signoff run signoff/qmux_b1.toml -D base=eco --release` gave SIGNOFF FAIL
+(25 passed; failed: routing, drc, slack, clocks, record; record failed
+because that commit's runs/signoff.csv still held r25's B1 figures).
 Both ran with `-j 4` in a worktree whose build folder was run r26's; the
 base run read the pending list of commit 57690d4 and the B1 run that of
 20a2d11, whose rows are this commit's. The hand-off views of both variants build
