@@ -107,15 +107,20 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -t
 # Drop hold on the core reset pin, since the synchronizer resolves any edge
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_first
 
-# Bound the cfg reset pin by one core_clk period, because it is asynchronous and only its synchronizer reads it
+# Bound the cfg reset pin by one core_clk period, because it is asynchronous and only its synchronizers read it
 set_max_delay -ignore_clock_latency $core_period -from [get_ports cfg_rst_n] -to $cfg_reset_first
 # Drop hold on the cfg reset pin, since the synchronizer resolves any edge
 set_false_path -hold -from [get_ports cfg_rst_n] -to $cfg_reset_first
 
+# The cfg reset pin is also synchronized into core_clk; bound and drop hold the same way
+set cfg_reset_core_first [qmux_find get_pins u_reset_sync.cfg_core_chain.first_stage*/D]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports cfg_rst_n] -to $cfg_reset_core_first
+set_false_path -hold -from [get_ports cfg_rst_n] -to $cfg_reset_core_first
+
 # Find the reset handover between the clocks
 set bridge_reset_request [qmux_find get_cells u_reset_sync.bridge_reset_request*]
 set bridge_core_reset_first [qmux_find get_pins u_reset_sync.bridge_core_chain.first_stage*/D]
-set bridge_core_reset_sync [qmux_find get_cells u_reset_sync.bridge_core_chain.q*]
+set bridge_core_done [qmux_find get_cells u_reset_sync.bridge_core_done*]
 set bridge_cfg_reset_first [qmux_find get_pins u_reset_sync.bridge_cfg_chain.first_stage*/D]
 
 # Bound the bridge reset request into core_clk by one core_clk period, because the clocks are unrelated
@@ -123,10 +128,10 @@ set_max_delay -ignore_clock_latency $core_period -from $bridge_reset_request -to
 # Drop hold into the bridge core reset synchronizer, which resolves any edge
 set_false_path -hold -from $bridge_reset_request -to $bridge_core_reset_first
 
-# Bound the bridge core reset back into cfg_clk by one core_clk period, because the clocks are unrelated
-set_max_delay -ignore_clock_latency $core_period -from $bridge_core_reset_sync -to $bridge_cfg_reset_first
+# Bound the core half's answer back into cfg_clk by one core_clk period, because the clocks are unrelated
+set_max_delay -ignore_clock_latency $core_period -from $bridge_core_done -to $bridge_cfg_reset_first
 # Drop hold into the bridge cfg reset synchronizer, which resolves any edge
-set_false_path -hold -from $bridge_core_reset_sync -to $bridge_cfg_reset_first
+set_false_path -hold -from $bridge_core_done -to $bridge_cfg_reset_first
 
 # Find the bridge handshake flags
 set request_flag [qmux_find get_cells u_cfg_bridge.request_flag*]

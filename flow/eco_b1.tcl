@@ -533,8 +533,8 @@ foreach lane $lanes {
 # an ungated core_clk leaf and in a scan chain. Its QN is !trunc.
 #   next = !core_rst & (truncated_any | trunc & !(access & status & we & wdata[2]))
 #   read_hold[2] loads its old D | (access & status & !bridge_core_rst & !core_rst & trunc)
-# with access = request_sync & !ack_flag, and core reset applied as the
-# bridge does. Every term comes from a register output, so no net inside the
+# with access = request_sync & !ack_flag & bridge_core_ready, and core reset
+# applied as the bridge does. Every term comes from a register output, so no net inside the
 # decode is needed.
 set status_word 2
 set status_flops [find_insts {^u_regs\.(desc|dma)_error_status}]
@@ -573,6 +573,7 @@ proc register_n {pattern} {
 }
 set request_n [register_n {^u_cfg_bridge\.request_chain\.q}]
 set ack_n [register_n {^u_cfg_bridge\.ack_flag}]
+set ready_n [register_n {^u_reset_sync\.bridge_core_ready}]
 set write_n [register_n {^u_cfg_bridge\.reg_we}]
 set wdata_n [register_n {^u_cfg_bridge\.reg_wdata\[2\]}]
 set bridge_reset_n [register_n {^u_reset_sync\.bridge_core_chain\.q}]
@@ -605,7 +606,7 @@ set reset [nearest_tree_net $reset_tree 1 $x $y "core reset"]
 utl::info FLW 911 "B: core reset from [$reset getName], its complement from [$reset_n getName]"
 
 # decode a status access of the bridge
-set access [and_of B $x $y [concat [list [list $request_n 0] [list $ack_n 1]] $address] 1 eco_b1_status_access]
+set access [and_of B $x $y [concat [list [list $request_n 0] [list $ack_n 1] [list $ready_n 0]] $address] 1 eco_b1_status_access]
 set access [literal_net B $x $y $access 1 eco_b1_status_access]
 set write [spare_gate B nor2 $x $y [list $write_n $wdata_n] eco_b1_status_clear_bit]
 

@@ -71,6 +71,8 @@ module qmux
   logic             core_rst;
   logic [LANES+1:0] port_rst;
   logic             bridge_core_rst;
+  logic             bridge_core_ready;
+  logic             bridge_core_request;
   logic             bridge_cfg_rst;
 
   qmux_reset_sync #(
@@ -82,8 +84,10 @@ module qmux
     .cfg_rst_n       (cfg_rst_n),
     .core_rst        (core_rst),
     .port_rst        (port_rst),
-    .bridge_core_rst (bridge_core_rst),
-    .bridge_cfg_rst  (bridge_cfg_rst)
+    .bridge_core_request (bridge_core_request),
+    .bridge_core_rst     (bridge_core_rst),
+    .bridge_core_ready   (bridge_core_ready),
+    .bridge_cfg_rst      (bridge_cfg_rst)
   );
 
   // chains are stitched in the layout
@@ -100,7 +104,9 @@ module qmux
     .cfg_clk         (cfg_clk),
     .bridge_cfg_rst  (bridge_cfg_rst),
     .clk             (core_clk),
-    .bridge_core_rst (bridge_core_rst),
+    .bridge_core_rst   (bridge_core_rst),
+    .bridge_core_ready (bridge_core_ready),
+    .bridge_core_request (bridge_core_request),
     .rst             (core_rst),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),

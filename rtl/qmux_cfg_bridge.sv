@@ -5,6 +5,8 @@ module qmux_cfg_bridge (
   input  logic        bridge_cfg_rst,
   input  logic        clk,
   input  logic        bridge_core_rst,
+  input  logic        bridge_core_ready,
+  output logic        bridge_core_request,
   input  logic        rst,
 
   input  logic        cfg_req,
@@ -105,7 +107,13 @@ module qmux_cfg_bridge (
   );
 
   // Core reset holds back a new access but leaves a started one to finish.
-  assign access = request_sync & ~ack_flag & ~rst;
+  // Until the core half has been reset after the cfg reset pin was last
+  // seen low, the request synchronizer and the held fields may carry
+  // power-up values, so no access is performed.
+  assign access = request_sync & ~ack_flag & ~rst & bridge_core_ready;
+
+  // show the synchronized request to the reset handover
+  assign bridge_core_request = request_sync;
 
   // drive the register file
   assign reg_req = access;

@@ -42,12 +42,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each read only by its own two-flop synchronizer"
+reason = "asynchronous reset pins, read only by two-flop synchronizers (cfg_rst_n by one in each clock)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.bridge_reset_request*", "u_reset_sync.bridge_core_chain.q*"]
-reason = "the bridge reset request enters core_clk, and the bridge core reset returns to cfg_clk, each through two flops"
+from = ["u_reset_sync.bridge_reset_request*", "u_reset_sync.bridge_core_done*"]
+reason = "the bridge reset request enters core_clk, and the core half's answer returns to cfg_clk, each through two flops"
 
 # Register bridge
 [[crossing]]

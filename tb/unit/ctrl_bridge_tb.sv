@@ -29,6 +29,8 @@ module ctrl_bridge_tb;
   logic        core_rst;
   logic [4:0]  port_rst;
   logic        bridge_core_rst;
+  logic        bridge_core_ready;
+  logic        bridge_core_request;
   logic        bridge_cfg_rst;
   logic        reg_req;
   logic        reg_we;
@@ -44,7 +46,9 @@ module ctrl_bridge_tb;
     .cfg_rst_n(cfg_rst_n),
     .core_rst(core_rst),
     .port_rst(port_rst),
+    .bridge_core_request(bridge_core_request),
     .bridge_core_rst(bridge_core_rst),
+    .bridge_core_ready(bridge_core_ready),
     .bridge_cfg_rst(bridge_cfg_rst)
   );
 
@@ -53,6 +57,8 @@ module ctrl_bridge_tb;
     .bridge_cfg_rst(bridge_cfg_rst),
     .clk(core_clk),
     .bridge_core_rst(bridge_core_rst),
+    .bridge_core_ready(bridge_core_ready),
+    .bridge_core_request(bridge_core_request),
     .rst(core_rst),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),

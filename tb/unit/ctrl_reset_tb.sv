@@ -14,6 +14,7 @@ module ctrl_reset_tb;
   logic core_rst;
   logic [PORTS-1:0] port_rst;
   logic bridge_core_rst;
+  logic bridge_core_ready;
   logic bridge_cfg_rst;
 
   qmux_reset_sync #(
@@ -25,7 +26,9 @@ module ctrl_reset_tb;
     .cfg_rst_n(cfg_rst_n),
     .core_rst(core_rst),
     .port_rst(port_rst),
+    .bridge_core_request(1'b0),
     .bridge_core_rst(bridge_core_rst),
+    .bridge_core_ready(bridge_core_ready),
     .bridge_cfg_rst(bridge_cfg_rst)
   );
 
