@@ -138,6 +138,7 @@ Clocks and resets
 
 ``core_clk`` runs at 1.06 GHz (943 ps) and ``cfg_clk`` at 200 MHz (5 ns), asynchronous to each other.
 Both clocks must run whenever either reset pin is low, because the resets are synchronous inside the block and the bridge passes its reset through both domains.
+``cfg_clk`` may stop while both reset pins are high and ``cfg_req`` and ``cfg_ack`` are low.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low.
 Hold each one low for at least two periods of its own clock so that it is seen.
@@ -223,6 +224,8 @@ The chains are ordered by location after placement and then along the leaves of 
 The 19,127 flops of run r11 shifted through all eight chains without an error in ``make scan-shift``.
 
 ``scan_en`` must be 0 in functional operation.
+To return to functional operation after shift, set ``scan_en`` to 0 and reset both domains.
+Shifting can change the memories, so write them again before use.
 For shift, raise ``scan_en`` and clock both ``core_clk`` and ``cfg_clk`` with one 100 MHz clock.
 Chains that cross from ``cfg_clk`` to ``core_clk`` have a lockup latch, so the two clocks must be in phase during shift.
 ``scan_en`` also opens every clock gate, so every scan flop receives the shift clock.

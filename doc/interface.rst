@@ -172,6 +172,7 @@ No ready output depends combinationally on its valid input, and no valid output 
 While a domain is in reset, its handshake outputs (``grant_ready``, ``dma_ready``, every ``encN_valid`` and ``cfg_ack``) are low, so no transfer completes.
 The core domain enters reset at the third ``core_clk`` edge after ``core_rst_n`` falls and leaves it at the third edge after the pin rises.
 The cfg domain enters reset at the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and leaves it at the second edge after the pin rises.
+``grant_ready`` is high in the first cycle after the core domain leaves reset, because CTRL is then at its reset value.
 The Quetzal-MUX specification, section Resets, gives the detail.
 
 Register port
@@ -185,6 +186,8 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 4. The block drops ``cfg_ack``. You may raise ``cfg_req`` again from the next edge.
 
 Every access is acknowledged, including one to an unmapped address.
+Outside resets, ``cfg_ack`` rises at most five ``cfg_clk`` periods and three ``core_clk`` periods after ``cfg_req`` rises, or six and four when each synchronizer resolves one edge late.
+The block takes one ``cfg_clk`` edge to sample the request and one to raise its flag, two ``core_clk`` edges to synchronize the flag and one to perform the access, and two ``cfg_clk`` edges to synchronize the acknowledge and one to raise ``cfg_ack``.
 ``cfg_rdata`` keeps its value until the next acknowledge.
 A write returns in ``cfg_rdata`` the value that the register held before the write.
 
@@ -238,10 +241,13 @@ Descriptor
      - Ignored.
 
 Each descriptor taken goes to the lowest-numbered lane that is enabled in CTRL and free, and its block leaves on that lane's encoder link.
+A lane is free once its walker has issued the last step of its block, so that block can still be waiting in the lane's output buffer when the next descriptor goes to the lane.
 Blocks on one link leave in the order in which their descriptors were taken.
 
 The intake holds one descriptor at a time.
-``grant_ready`` is low for at least one cycle after every accepted descriptor, and it rises again once that descriptor has gone to a lane (or been dropped) and another enabled lane is free.
+``grant_ready`` is low for at least one cycle after every accepted descriptor.
+When another enabled lane is free, it is low in exactly one cycle.
+Otherwise it rises two cycles after a lane becomes free, which is at the latest the edge at which that lane's last end beat is taken.
 A descriptor that is accepted while a lane is free, and finds every enabled lane disabled before it is dispatched, waits in the intake with ``grant_ready`` low until a lane is enabled.
 
 A descriptor is in error when TBS is 0 or when pointer + length is greater than 512.
@@ -390,6 +396,7 @@ Registers
 
 The registers lie in the core domain and are reached through the register port.
 Unmapped addresses read 0 and ignore writes, and writes to read-only registers are ignored.
+Bits that a register does not list read 0, and writes to them are ignored (CTRL [31:3], LANE_BUSY [31:3] and STATUS above its listed bits).
 Counters are 32 bits wide and wrap.
 
 .. list-table::
@@ -410,7 +417,7 @@ Counters are 32 bits wide and wrap.
      - CTRL
      - RW
      - 0x7
-     - [2:0] LANE_EN, one bit per lane. Bit 3 reads 0.
+     - [2:0] LANE_EN, one bit per lane.
    * - 0x08
      - STATUS
      - W1C
@@ -420,7 +427,7 @@ Counters are 32 bits wide and wrap.
      - LANE_BUSY
      - RO
      - 0
-     - [2:0] lane holds a grant (its walker is busy or its packer holds bytes of a block).
+     - [2:0] lane busy. Its walker holds a grant or its output still holds beats of a block. A lane can take a descriptor while its bit is 1.
    * - 0x10
      - GRANTS
      - RO
@@ -443,7 +450,9 @@ Counters are 32 bits wide and wrap.
      - Truncated transport blocks of lane N.
 
 A lane whose LANE_EN bit is 0 gets no new grant, and a block in progress on it finishes.
-STATUS bits that are not listed read 0.
+LANE_BUSY bit N rises at the second edge after the acceptance of a descriptor that goes to lane N (later if the descriptor waits in the intake), and it falls at the edge at which the lane's last end beat is taken.
+BLOCKS_N counts a block in the cycle after its end beat is taken.
+TRUNC_N, and STATUS.TRUNC in B1, count a truncated block after its descriptor is accepted and before its end beat is taken.
 
 In the B1 revision, STATUS.TRUNC is set when any lane truncates a block (section Transport blocks), at the same edge at which that lane's TRUNC_N counts it.
 It stays 1 until you write 1 to bit 2.
@@ -466,9 +475,9 @@ Where it says the order is free, a testbench must accept either order.
    * - Two lanes request one bank in one cycle.
      - The bank grants one lane, and the other asks again in the next cycle. The lane whose grant has the higher priority wins. Among equal priorities the bank's round robin moves past each winner. While only lanes of equal priority request the bank, a lane loses at most once in a row to one other lane and at most twice in a row to two. A lane of higher priority, or a stream of DMA beats to the bank's pair, can hold a lane off the bank for as long as it continues. Each lane still receives its own words in address order. The relative order of blocks on different lanes is free.
    * - A DMA write and a lane read on one bank.
-     - The DMA write wins its two banks for one cycle and the lane read waits. A PDU beat accepted at edge a is written to its banks at edge a+3, where cycle k is the cycle that ends at edge k. A read of one of those banks granted up to cycle a+1 returns the old word, a read in cycle a+2 is held off by the claim, and a read granted from cycle a+3 on returns the new word. The grant cycle is not seen at the ports, so a block can mix old and new words. You must not rewrite a region that an accepted grant still reads.
+     - The DMA write wins its two banks for one cycle and the lane read waits. A PDU beat accepted at edge a is written to its banks at edge a+3, where cycle k is the cycle that ends at edge k. A read of one of those banks granted up to cycle a+1 returns the old word, a read in cycle a+2 is held off by the claim, and a read granted from cycle a+3 on returns the new word. The grant cycle is not seen at the ports, so a block can mix old and new words. You must not rewrite a region that an accepted grant still reads. A grant accepted after a DMA beat was accepted reads that beat's data, PDU words and list entries alike.
    * - A DMA list write and a walker read on one list macro.
-     - The DMA write wins and the read waits. A list beat accepted at edge a writes entries 4j and 4j + 1 at edge a+3 and entries 4j + 2 and 4j + 3 at edge a+4, and both list macros refuse walker reads in cycles a+2 and a+3. A walker that reads an entry of the beat can therefore see the four entries partly updated. You must not rewrite the list of an accepted grant.
+     - The DMA write wins and the read waits. A list beat accepted at edge a writes entries 4j and 4j + 1 at edge a+3 and entries 4j + 2 and 4j + 3 at edge a+4, and both list macros refuse walker reads in cycles a+2 and a+3. A walker that reads an entry of the beat can therefore see the four entries partly updated. You must not rewrite the list of an accepted grant. A stream of list beats can hold every walker off for as long as it continues, as a stream of PDU beats can hold a lane off its banks.
    * - Two walkers read one list macro.
      - The macro serves one read per cycle, in round-robin order among the lanes. Both reads complete.
    * - A grant is offered while no enabled lane is free.

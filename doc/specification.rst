@@ -4,7 +4,7 @@ Quetzal-MUX specification
 
 Quetzal-MUX is the downlink MAC transport-block multiplexer of the baseband SoC.
 It takes grants from the MAC scheduler, walks each grant's scatter-gather list over a banked buffer of staged RLC PDUs, writes the MAC subheaders of 3GPP TS 38.321 (section 6.1.2), packs the bytes into 128-bit beats, pads each transport block to its size and streams it to the channel encoder.
-Three lanes build blocks in parallel, and throughput scales with their number.
+Three lanes build blocks in parallel. On the random-grant workload the block gives at least 8 bytes per cycle for each enabled lane, with one, two or three lanes enabled.
 The lane count is the parameter ``LANES``, set to 3 from the first synthesis (section Sizes and margins).
 The block is one flat ASAP7 design (level and top module ``qmux``) of about 67,500 cells and ten SRAM macros, and ``core_clk`` runs at 1.06 GHz (943 ps) at the SS corner.
 
@@ -17,7 +17,7 @@ Grant intake
 ------------
 
 The MAC scheduler offers one descriptor per grant on the grant port.
-The block registers the descriptor at the west edge, checks it and hands it to the lowest-numbered lane that is free and enabled in CTRL.
+The block registers the descriptor at the west edge, checks it and hands it to the lowest-numbered lane that is free and enabled in CTRL (Quetzal-MUX interface document, section Descriptor, defines a free lane).
 The intake holds one descriptor at a time and raises ``grant_ready`` again only after that descriptor has left, and only while a free enabled lane exists that is not being dispatched to.
 A held descriptor waits in the intake while no enabled lane is free, for example after every enabled lane has been disabled.
 A descriptor that fails its check is taken and dropped, and it sets STATUS.DESC_ERR.
@@ -531,6 +531,9 @@ Credit window and throughput
 The credit round trip is about nine cycles: four cycles from grant to the aligner's input, a cycle for the packer to take the step, two for the aligner and the buffer write, one to move the beat to the head of the output stage, and one for the registered beat pulse.
 It is ten cycles with a repeater stage in the crossbar path.
 The walker can commit ``BUFFER_BEATS`` - ``CREDIT_STOP`` beats ahead, ten in base and nine in B1.
+The credits are held by the beats that the walker has charged and the output stage has not yet moved to its head.
+A partial beat is charged when the block first reaches it, and its credit comes back only when that beat reaches the head at the end of the block.
+While a block's last beat is open, which is the case on every long SDU whose bytes do not end on a beat boundary, the window is therefore one beat smaller, and the table gives that case.
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +544,26 @@ The walker can commit ``BUFFER_BEATS`` - ``CREDIT_STOP`` beats ahead, ten in bas
      - Round trip (cycles)
      - Beats per cycle
    * - Base
-     - 10
+     - 9
      - 9
      - 1.0 (link limit)
    * - Base with repeater stage
-     - 10
-     - 10
-     - 1.0
-   * - B1
-     - 9
-     - 9
-     - 1.0
-   * - B1 with repeater stage
      - 9
      - 10
      - 0.9
+   * - B1
+     - 8
+     - 9
+     - 0.89
+   * - B1 with repeater stage
+     - 8
+     - 10
+     - 0.8
 
-Eight bytes per cycle per lane is 0.5 beats per cycle, so the worst case leaves a factor of 1.8 for bank conflicts, lane start-up between blocks and short entries.
-An eight-beat buffer would have left a window of five beats in B1, only just enough for 0.5 beats per cycle.
+A lone lane on one long SDU in B1 reaches 1.0 beats per cycle only with no partial beat open (for example a payload at byte 3 behind a 3-byte subheader).
+
+Eight bytes per cycle per lane is 0.5 beats per cycle, so the worst case leaves a factor of 1.6 for bank conflicts, lane start-up between blocks and short entries.
+An eight-beat buffer would have left a window of four beats in B1 while a partial beat is open, less than 0.5 beats per cycle with a repeater stage.
 
 A step stays outstanding for at least five cycles (four of read latency and one to be taken), plus the registered step pulse, so the eight queue entries sustain one step per cycle.
 
@@ -569,8 +574,9 @@ List-read rate
 --------------
 
 Each list macro serves one read per cycle, so the two macros serve two entries per cycle for three lanes, or about 0.67 entries per cycle per lane when all three read at full rate.
-A walker's two prefetch slots give a limit of about 0.5, because each slot is busy for about four cycles from request to decision.
-A lane therefore keeps 8 bytes per cycle only while its entries average at least 16 output bytes.
+A walker's two prefetch slots give a limit of about 0.33 entries per cycle, because a slot is requested again six cycles after its last request.
+The response returns three cycles after the grant, the slot fills in the next cycle, the entry is sized in the one after, and the decision then frees the slot for the next request.
+A lane therefore keeps 8 bytes per cycle only while its entries average at least 24 output bytes.
 On the random-grant workload an entry averages about 660 output bytes, so list reads limit a lane only during a run of short control elements.
 
 Spare-cell share
