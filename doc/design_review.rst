@@ -4,7 +4,7 @@ Quetzal-MUX design review
 
 The plan was reviewed before design work, with only the requirements and the plan as input.
 Each case below was worked through step by step until it failed, and the plan was then fixed as the table says.
-Cases R1 to R9 come from that review, cases S1 to S7 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
+Cases R1 to R9 come from that review, cases S1 to S9 were found later, and cases L1 to L5 come from a read of the layout pictures, run records and scripts after run r13, for which nothing was run.
 
 Each test or run is one of the bench runs, an RTL assertion, a Murphi model, the floorplan check script, the first clock tree run or a sign-off run.
 A case is covered when its tests pass, open while a test is missing or has not run, and wrong when the failing case does not occur with the tools as installed.
@@ -121,6 +121,12 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - First attempt (run r31): the round repairs setup with a margin of 5 ps (``ECO_SETUP_MARGIN`` in ``flow/eco.mk``); it left +7.1 ps on the global routes, and the route of every net took the same path to -6.2 ps at SS, so a margin does not bound the route's spread. Second (run r31, kept): a stage after the round, ``make eco-vt`` (``flow/eco_vt.tcl``), swaps the cell of the largest delay on each path under 3 ps of setup for its super-low threshold-voltage twin, whose LEF differs only in the threshold-voltage obstruction layers, so no place or wire changes and sign-off's parasitics stay exact; a swap that costs hold is undone. One swap, ``place11715``, took the path from -6.2 to +4.5 ps on sign-off's parasitics.
      - Sign-off slack at SS on the final base.
      - closed (run r31): sign-off of the final base ``eco_vt`` meets setup at SS by 5.5 ps (lane 2's ``word_read_q[1]`` to ``stage_data_q[8]``; the swapped path +6.5 ps) and hold at FF by 1.7 ps, with slew, routing, DRC and LVS passing; the round's own variant ``eco`` missed setup by 6.2 ps. Not yet run in one uninterrupted ``make signoff`` from a clean checkout: in r31 the swap and the steps after it ran by hand in the order of ``make signoff``
+   * - S9
+     - The core half of the bridge acted on the cfg half's power-up contents. Its request synchronizer has no reset, its acknowledge flag is reset only by ``bridge_core_rst``, and the cfg half's request flag and held fields only by ``bridge_cfg_rst``. With ``core_rst_n`` released two ``core_clk`` periods after power-up and ``cfg_rst_n`` two ``cfg_clk`` periods after it, the core domain left reset about 5.2 ns after power-up, before the bridge reset had reached the core half, and performed the access that the power-up state held (a write of 0 to CTRL, which disabled every lane until software wrote CTRL again).
+     - high
+     - A ready flag in ``core_clk`` (``bridge_core_ready`` in ``rtl/qmux_reset_sync.sv``) is cleared by a core reset that sees ``cfg_rst_n`` low through a synchronizer of its own, and set only while the core half is in reset with ``cfg_rst_n`` seen high and the request synchronizer low. The bridge performs an access only with the flag set. The handover's answer is a core flop set under the same condition and held until the core half leaves reset, and a cfg reset seen while an answer is shown raises the request again, so no stale answer ends a request. A reset of one domain alone leaves the flag as it is.
+     - Unit bench ``ctrl_powerup`` (random power-up states of every flop in the reset synchronizers and the bridge, random release orders and spacings, and the case above), with both synchronizer models; its run on the bridge without the flag must fail. The control unit benches ``ctrl_reset`` and ``ctrl_bridge``. A new layout and sign-off of base and B1.
+     - open
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high

@@ -142,6 +142,7 @@ Both clocks must run whenever either reset pin is low, because the resets are sy
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low.
 Hold each one low for at least two periods of its own clock so that it is seen.
+At power-up both pins must be low at the same time before either rises, and they can then rise in either order and at any spacing.
 The core domain leaves reset at the third ``core_clk`` edge after ``core_rst_n`` rises, and the cfg domain at the second ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 The register port stays in reset for about two ``core_clk`` and three ``cfg_clk`` periods more, until the core half of the bridge has left reset.
 

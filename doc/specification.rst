@@ -285,16 +285,27 @@ No flop has an asynchronous reset, because the kit's scan flops have none, and e
      - ``core_rst_n`` synchronized into ``core_clk`` and registered once more. Every core flop except the core half of the bridge. Its copies gate the core handshake outputs.
    * - ``cfg_rst_s``
      - ``cfg_rst_n`` synchronized into ``cfg_clk``.
+   * - ``cfg_rst_n`` in ``core_clk``
+     - ``cfg_rst_n`` synchronized into ``core_clk``. The answer and the ready flag.
    * - Bridge reset request
-     - A ``cfg_clk`` flop, set by ``cfg_rst_s`` and held until ``bridge_core_rst`` is seen back in ``cfg_clk``.
+     - A ``cfg_clk`` flop, set by ``cfg_rst_s`` and held until the answer is seen back in ``cfg_clk`` with ``cfg_rst_s`` low. A cfg reset seen while an answer is shown sets a second flop, which raises the request again once the answer has gone.
    * - ``bridge_core_rst``
      - The bridge reset request synchronized into ``core_clk``. The core half of the bridge.
+   * - Answer
+     - A ``core_clk`` flop, set while ``bridge_core_rst`` is high, ``cfg_rst_n`` is seen high in ``core_clk`` and the request synchronizer is low, and held until ``bridge_core_rst`` falls.
+   * - Ready flag (``bridge_core_ready``)
+     - A ``core_clk`` flop, set with the answer and cleared by ``core_rst`` while ``cfg_rst_n`` is seen low in ``core_clk``. The core half performs an access only while it is set.
    * - ``bridge_cfg_rst``
-     - ``cfg_rst_s``, or the bridge reset request, or ``bridge_core_rst`` synchronized back into ``cfg_clk``. The cfg half of the bridge.
+     - ``cfg_rst_s``, the bridge reset request or its second flop, or the answer synchronized back into ``cfg_clk``. The cfg half of the bridge.
 
 The request flop keeps a short cfg reset from being missed by the core half, whatever the phase of the two clocks.
 The core half of the bridge therefore enters reset only after the cfg half, and the cfg half leaves reset only after the core half has left it.
+An answer is given only after the last cfg reset and after the cfg half's request flag has been seen low, so a stale answer never ends a later request.
 Every handshake output is gated with the reset of its domain (``grant_ready``, ``dma_ready`` and each ``encN_valid`` with ``core_rst``, ``cfg_ack`` with ``bridge_cfg_rst``), so no port completes a transfer while the logic behind it is in reset.
+
+At power-up the flops without a reset (the cfg half's request flag and held fields, the request synchronizer and the flops of the handover) can hold any value.
+Both reset pins are then low, so the core reset sees ``cfg_rst_n`` low and clears the ready flag, and the core half performs no access until a complete handover has reset the cfg half, in whichever order the pins rise.
+The cfg reset pin must therefore stay low for several ``core_clk`` cycles while the core domain is in reset, which two ``cfg_clk`` periods give at the clocks of the integration notes.
 
 Reset of the core domain alone
 ------------------------------
@@ -319,7 +330,7 @@ Register bridge
 The cfg half registers ``cfg_req``.
 It takes a request when it sees ``cfg_req`` high, is out of reset and has seen ``cfg_req`` low since it last took one.
 It then captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into hold registers and raises its request flag.
-The core half synchronizes the flag, and when it sees the flag high with its own acknowledge flag low and ``core_rst`` low, it performs the access on the register file for one cycle, captures the read data in a hold register and sets its acknowledge flag.
+The core half synchronizes the flag, and when it sees the flag high with its own acknowledge flag low, ``core_rst`` low and the ready flag set, it performs the access on the register file for one cycle, captures the read data in a hold register and sets its acknowledge flag.
 The cfg half synchronizes the acknowledge flag and, at the edge at which it arrives, loads ``cfg_rdata`` from the hold register and raises ``cfg_ack``.
 The return to idle follows the four phases in the same way.
 The read data are captured on writes as well, so a write returns the value that the register held before it.

@@ -82,6 +82,15 @@ run ctrl_bridge_jitter +core_period=943 +cfg_period=5000 +core_phase=0 +cfg_phas
 run ctrl_bridge_jitter +core_period=1130 +cfg_period=3700 +core_phase=91 +cfg_phase=1500 +jitter
 run ctrl_bridge_jitter +core_period=4100 +cfg_period=1010 +core_phase=700 +cfg_phase=13 +jitter
 
+# power-up states, release orders and clock phases, with both synchronizer models
+compile ctrl_powerup ctrl_powerup_tb "" rtl/qmux_sync.sv rtl/qmux_reset_sync.sv rtl/qmux_cfg_bridge.sv rtl/qmux_regs.sv
+run ctrl_powerup
+run ctrl_powerup +verilator+seed+2
+
+compile ctrl_powerup_jitter ctrl_powerup_tb "" tb/unit/ctrl_sync_jitter.sv rtl/qmux_reset_sync.sv rtl/qmux_cfg_bridge.sv rtl/qmux_regs.sv
+run ctrl_powerup_jitter
+run ctrl_powerup_jitter +verilator+seed+2
+
 # plant a core reset taken straight from its synchronizer, without the
 # registered copies, which the reset bench must catch
 bad="$build/bad_rtl"
@@ -101,6 +110,26 @@ if "$build/ctrl_reset_bad/ctrl_reset_bad" +core_period=943 +cfg_period=5000 > "$
   exit 1
 fi
 for pattern in "core_rst not following core_rst_n at the third edge" "port_rst .* differs from core_rst"; do
+  grep -m 1 "$pattern" "$log" || { echo "ctrl_run: FAIL the planted fault gave no '$pattern'"; exit 1; }
+done
+
+# plant a bridge that performs accesses without the ready flag, which the
+# power-up bench must catch
+perl -pe 's/^(  assign access = .*) & bridge_core_ready;/$1;/' rtl/qmux_cfg_bridge.sv > "$bad/qmux_cfg_bridge.sv"
+if cmp -s rtl/qmux_cfg_bridge.sv "$bad/qmux_cfg_bridge.sv"; then
+  echo "ctrl_run: FAIL the fault was not planted"
+  exit 1
+fi
+compile ctrl_powerup_bad ctrl_powerup_tb "" rtl/qmux_sync.sv rtl/qmux_reset_sync.sv "$bad/qmux_cfg_bridge.sv" rtl/qmux_regs.sv
+echo "ctrl_run: running ctrl_powerup_bad, which must fail"
+log="$build/ctrl_powerup_bad.run.log"
+if "$build/ctrl_powerup_bad/ctrl_powerup_bad" > "$log" 2>&1 \
+  || grep -q "^ctrl_powerup: PASS" "$log"; then
+  echo "ctrl_run: FAIL the run with the planted fault passed"
+  exit 1
+fi
+for pattern in "^ERROR at 5186 ps: trial 0: access performed that was never requested (address 0x04, write enable 1" \
+  "^ERROR at .* ps: trial 0: CTRL read 0x00000000 after reset, expected 0x7"; do
   grep -m 1 "$pattern" "$log" || { echo "ctrl_run: FAIL the planted fault gave no '$pattern'"; exit 1; }
 done
 
