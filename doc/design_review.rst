@@ -114,19 +114,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - None kept. Hanging the late leaves one level higher (run r23) loaded the level-3 nets and missed setup by 54 ps; splitting the late half of each such net onto a copy of its driver at their centre (run r26, a trial on r25's routed variant) gained 18 ps on the placement's estimate, short of the limit, and the repair could not run on the mixed parasitics. Runs r28 and r29 gave only the port registers far from the mean branches of their own in the timing ECO round (``flow/clock_ports.tcl``, off by default): late groups a buffer beside their level-4 buffer and new leaf buffers at their registers, early groups a buffer below their leaf. In r28 sign-off found the grant descriptor registers within 11.1 ps of the mean, but the first flop of scan chain 7 at -47.7 ps, 62.0 ps of clock slew at TT under the one new leaf, and slew, setup and hold misses from the route of every net; r29's round put the port registers within about -38 to +35 ps of sign-off's mean on the flow's extraction, but missed setup by 7.1 ps and hold by 19.3 ps there, because the repair had timed the new branches on their global routes. Sign-off counts from the mean of all registers, which lay 18.3 ps after the port registers' own mean in r28. The branches need a route of their own before the repair: in the tree stage, or a second ECO round.
      - Sign-off clocks check (port skew) at SS, TT and FF.
-     - open (run r31's final base ``eco_vt``, on the tree and routes of run r30, ``make signoff`` from a clean checkout): 68.6 ps at SS, as in r30, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst); listed in ``signoff/pending``
+     - open: run r32's new layout (the RTL of 403d540, a new placement and tree) meets the port skew in sign-off at every corner (41.4 ps at SS, 42.0 ps at TT, 45.9 ps at FF, no port register outside) with no change to the flow, for a cause that was not analysed; with 1.2 ps of margin at FF, it stands on one placement. Run r31's final base ``eco_vt`` (on r30's tree and routes): 68.6 ps at SS, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst)
    * - S8
      - The timing ECO round repairs setup on the changed nets' global routes, then routes every net again, which moves each path's delay by several ps. In run r30 (``make signoff`` from a clean checkout) lane 2's ``word_read_q[0]`` to ``stage_data_q[11]`` met setup by 1.3 ps on the global routes after the repair and missed it by 0.5 ps at SS after the route; 135.7 ps of the path's 829 ps of data delay is the placement's buffer ``place11715`` (``BUFx3``) driving 26 loads, the buffer that run r24's record named too. The same path met setup by 3.4 ps in run r26 on other routes, and missed it by 7.1 ps in run r29.
      - medium
      - First attempt (run r31): the round repairs setup with a margin of 5 ps (``ECO_SETUP_MARGIN`` in ``flow/eco.mk``); it left +7.1 ps on the global routes, and the route of every net took the same path to -6.2 ps at SS, so a margin does not bound the route's spread. Second (run r31, kept): a stage after the round, ``make eco-vt`` (``flow/eco_vt.tcl``), swaps the cell of the largest delay on each path under 3 ps of setup for its super-low threshold-voltage twin, whose LEF differs only in the threshold-voltage obstruction layers, so no place or wire changes and sign-off's parasitics stay exact; a swap that costs hold is undone. One swap, ``place11715``, took the path from -6.2 to +4.5 ps on sign-off's parasitics.
      - Sign-off slack at SS on the final base.
-     - closed (run r31): sign-off of the final base ``eco_vt`` meets setup at SS by 5.5 ps (lane 2's ``word_read_q[1]`` to ``stage_data_q[8]``; the swapped path +6.5 ps) and hold at FF by 1.7 ps, with slew, routing, DRC and LVS passing; the round's own variant ``eco`` missed setup by 6.2 ps. Not yet run in one uninterrupted ``make signoff`` from a clean checkout: in r31 the swap and the steps after it ran by hand in the order of ``make signoff``
-   * - S9
-     - The core half of the bridge acted on the cfg half's power-up contents. Its request synchronizer has no reset, its acknowledge flag is reset only by ``bridge_core_rst``, and the cfg half's request flag and held fields only by ``bridge_cfg_rst``. With ``core_rst_n`` released two ``core_clk`` periods after power-up and ``cfg_rst_n`` two ``cfg_clk`` periods after it, the core domain left reset about 5.2 ns after power-up, before the bridge reset had reached the core half, and performed the access that the power-up state held (a write of 0 to CTRL, which disabled every lane until software wrote CTRL again).
-     - high
-     - A ready flag in ``core_clk`` (``bridge_core_ready`` in ``rtl/qmux_reset_sync.sv``) is cleared by a core reset that sees ``cfg_rst_n`` low through a synchronizer of its own, and set only while the core half is in reset with ``cfg_rst_n`` seen high and the request synchronizer low. The bridge performs an access only with the flag set. The handover's answer is a core flop set under the same condition and held until the core half leaves reset, and a cfg reset seen while an answer is shown raises the request again, so no stale answer ends a request. A reset of one domain alone leaves the flag as it is.
-     - Unit bench ``ctrl_powerup`` (random power-up states of every flop in the reset synchronizers and the bridge, random release orders and spacings, and the case above), with both synchronizer models; its run on the bridge without the flag must fail. The control unit benches ``ctrl_reset`` and ``ctrl_bridge``. A new layout and sign-off of base and B1.
-     - open
+     - open (run r32): on the new layout the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which mends setup only, stopped on an OpenSTA assertion on the routed variant; sign-off of the routed variant meets setup (+9.8 ps at SS) and misses hold at FF by 5.2 ps on 7 endpoints and slew on 40 pins at SS. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high

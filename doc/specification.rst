@@ -670,7 +670,7 @@ In the west pair channels the VSS rail ends are then 2.8 and 4.8 um from their s
 The figures of the 10.8 um grid above (stack count, rail segments and currents) are not repeated for it.
 On run r21's routed layout the worst VSS drop (2.26%) stood at a dummy load of the clock tree at the east end of a rail in the list channel, 3.8 um past the last VSS stack of its row, and on run r24's (2.06%) at the level-4 clock buffer beside it.
 The clock tree's cells switch every cycle, so the flow moves every cell that drives a clock net, and every dummy load, whose centre lies more than 1.35 um past the last stack of either net in its row back within that reach before the repair after the tree (``flow/rail_ends.tcl``); 1.35 um past a stack gives the rail resistance of a point midway between two stacks of one net.
-On run r25's final base sign-off then found 0.86% on VDD and 1.43% on VSS, on run r26's 0.86% and 1.42%, on run r30's 0.86% and 1.43%, and on run r31's 0.86% and 1.43%.
+On run r25's final base sign-off then found 0.86% on VDD and 1.43% on VSS, on run r26's 0.86% and 1.42%, on run r30's 0.86% and 1.43%, on run r31's 0.86% and 1.43%, and on run r32's routed layout 0.90% and 0.84%.
 
 Verification
 ============

@@ -328,6 +328,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 0 (router); sign-off routing, DRC and LVS pass
      - 56.16%
+   * - `r32 <r32_powerup_mend.rst>`_
+     - 2026-12-24
+     - 403d540 (empty build folder)
+     - ``make signoff`` from a clean checkout after the register bridge's power-up mend: the whole flow; the timing ECO round not kept (hold at FF worse after its route of every net), the threshold-voltage swap stopped on an OpenSTA assertion, so the routed variant is the base; stopped at its B1 synthesis
+     - +9.8 (sign-off, SS)
+     - 0.00 (sign-off)
+     - -5.2 (sign-off, FF, 7 endpoints)
+     - 0 (global route)
+     - 0 (router); sign-off routing, DRC and LVS pass; 40 slew pins over at SS
+     - 56.10%
 
 Sign-off record
 ---------------
@@ -335,10 +345,11 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r31 (the final base, variant ``eco_vt``,
-``signoff run signoff/qmux.toml -D variant=eco_vt --record``) and its
-``qmux_b1`` rows from run r31's B1 respin on it (``signoff run
-signoff/qmux_b1.toml -D base=eco_vt --record``).
+Its ``qmux`` rows come from run r32 (the routed variant, the base of that
+run, ``signoff run signoff/qmux.toml -D variant=route --record``, which
+failed) and its ``qmux_b1`` rows from run r31's B1 respin on r31's final
+base (``signoff run signoff/qmux_b1.toml -D base=eco_vt --record``), on the
+layout before commit 403d540, since B1 has not run on r32's layout.
 
 Checking the floorplan
 ----------------------
