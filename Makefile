@@ -86,11 +86,13 @@ include eco/b1.mk tb/b1_bench.mk
 # sign-off's own parasitics, the command in every mode and the project's own
 # scripts. It takes hours, so CI leaves it out.
 # A round whose inputs are unchanged since it last passed is not run again
-# (eco-kept, flow/eco.mk). If the round fails, the target goes on from the
-# routed variant instead and fails at the end. The threshold-voltage swap
-# (flow/eco_vt.mk) then repairs the last setup misses on sign-off's
-# parasitics of that variant without touching a wire; its variant eco_vt is
-# the final base. The B1 respin follows on the final base. Every step after
+# (eco-kept, flow/eco.mk). If the round leaves the flow's timing worse than
+# the routed variant's, it is not kept and the target goes on from the
+# routed variant; if it stops on an error, the target goes on the same way
+# and fails at the end. The threshold-voltage swap (flow/eco_vt.mk) then
+# repairs the last slew, setup and hold misses on sign-off's parasitics of
+# that variant without touching a wire; its variant eco_vt is the final
+# base. The B1 respin follows on the final base. Every step after
 # the round runs even where an earlier one fails, and the target fails at
 # the end if any did.
 ROUTE_PARASITICS = build/signoff/route_parasitics
@@ -99,7 +101,8 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTE_PARASITICS)
 	status=0; final=eco; \
 	$(MAKE) eco-kept ECO_BASE=route ECO_VARIANT=eco ECO_PARASITICS=$(ROUTE_PARASITICS)/parasitics || \
-	  { echo "signoff: the ECO round failed, so the routed variant is signed off"; final=route; status=1; }; \
+	  { final=route; if test -f $(ECO_NOT_KEPT); then echo "signoff: the ECO round is not kept, so the swap works on the routed variant"; \
+	    else echo "signoff: the ECO round failed, so the swap works on the routed variant"; status=1; fi; }; \
 	{ signoff run $(SIGNOFF_CONFIG) -D variant=$$final --only parasitics --out $(FINAL_PARASITICS) && \
 	  $(MAKE) eco-vt ECO_VT_BASE=$$final ECO_VT_VARIANT=eco_vt ECO_VT_PARASITICS=$(FINAL_PARASITICS)/parasitics && \
 	  final=eco_vt; } || { echo "signoff: the VT swap failed, so $$final is signed off"; status=1; }; \

@@ -103,7 +103,7 @@ eco:
 	  { echo "eco: ECO_VARIANT must differ from ECO_BASE"; exit 1; }
 	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "eco: no $(ECO_BASE_RESULTS)/6_final.odb"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_KEY) $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_* $(ECO_OBJECTS)/eco_edited.*
+	rm -f $(ECO_KEY) $(ECO_NOT_KEPT) $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_* $(ECO_OBJECTS)/eco_edited.*
 	mkdir -p $(ECO_OBJECTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
@@ -121,7 +121,8 @@ eco:
 	cat $(ECO_REPORTS)/qmux_6_final_summary.txt >> $(ECO_REPORTS)/eco_round.txt
 	cat $(ECO_REPORTS)/eco_round.txt
 	$(PYTHON) $(BACKEND_DIR)/eco_compare.py $(FLOW_WORK)/reports/asap7/qmux/$(ECO_BASE)/qmux_6_final_summary.txt \
-	  $(ECO_REPORTS)/qmux_6_final_summary.txt | tee -a $(ECO_REPORTS)/eco_round.txt; test $${PIPESTATUS[0]} = 0
+	  $(ECO_REPORTS)/qmux_6_final_summary.txt | tee -a $(ECO_REPORTS)/eco_round.txt; \
+	  test $${PIPESTATUS[0]} = 0 || { echo "the round is not kept" > $(ECO_NOT_KEPT); exit 1; }
 
 # A round is run again only when its inputs' content changed: the flow's
 # files that it reads, its settings, the base's database, netlist and scan
@@ -129,7 +130,13 @@ eco:
 # and the tool's version. `eco` removes the key when it starts, and
 # eco-kept writes it when a round has passed, so that a key stands only
 # beside the results of a complete, passing round from those inputs.
+# A round that ran to its end but left the flow's timing worse than the
+# base's writes ECO_NOT_KEPT; the key is then written as well, so that an
+# unchanged round is not run again, and eco-kept fails on it each time, so
+# that `make signoff` goes on from the base. A round that stopped on an
+# error writes neither.
 ECO_KEY = $(ECO_RESULTS)/eco_key.txt
+ECO_NOT_KEPT = $(ECO_RESULTS)/eco_not_kept.txt
 ECO_KEY_FILES = $(addprefix $(BACKEND_DIR)/,eco.mk eco.tcl eco_route.tcl eco_timing.tcl eco_compare.py \
   clock_advance.tcl port_clock.tcl clock_ports.tcl supplies.tcl route_timing.tcl backend_config.mk config.mk) \
   $(wildcard $(QMUX_ROOT_DIR)/constraints/*.sdc)
@@ -147,8 +154,10 @@ eco-kept:
 	if test -f $(ECO_KEY) && test "$$(cat $(ECO_KEY))" = "$$key" && test -f $(ECO_RESULTS)/6_final.odb; then \
 	  echo "eco-kept: the round's inputs are unchanged (key $$key), so its results stand:"; \
 	  cat $(ECO_REPORTS)/eco_round.txt; \
+	  if test -f $(ECO_NOT_KEPT); then echo "eco-kept: that round is not kept"; exit 1; fi; \
 	else \
-	  $(MAKE) --no-print-directory eco && echo "$$key" > $(ECO_KEY); \
+	  $(MAKE) --no-print-directory eco && echo "$$key" > $(ECO_KEY) || \
+	    { if test -f $(ECO_NOT_KEPT); then echo "$$key" > $(ECO_KEY); fi; exit 1; }; \
 	fi
 
 # The round must stop on parasitics that miss one routed net. The first net

@@ -18,8 +18,14 @@ ECO_VT_PARASITICS ?=
 ECO_VT_SETUP_MARGIN ?= 3
 
 # A swap may not take the worst hold slack (ps) below this floor, or below
-# the base's own where that is lower
+# its value before the swap where that is lower, nor add an endpoint under it
 ECO_VT_HOLD_FLOOR ?= 2
+
+# Hold target (ps): the hold swaps work on the paths under it. The session
+# times the slow and fast corners alone; sign-off times the typical one
+# too, where run r32's hold was +0.8 ps on a path that missed by 2.4 ps at
+# FF, so the target lies over the floor.
+ECO_VT_HOLD_TARGET ?= 3
 
 ECO_VT_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
@@ -27,7 +33,8 @@ ECO_VT_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 
 .PHONY: eco-vt eco-vt-bad
 
-# Swap the cells on the paths under the margin, then write the final report,
+# Swap the drivers of pins over the slew limit, the cells on the paths under
+# the setup margin and those on the paths under the hold target, then write the final report,
 # GDS and timing of the variant. Cells, places and wires are the base's.
 eco-vt:
 	@test -n "$(ECO_VT_PARASITICS)" || { echo "eco-vt: give sign-off's parasitics folder as ECO_VT_PARASITICS"; exit 1; }
@@ -38,7 +45,7 @@ eco-vt:
 	rm -f $(ECO_VT_RESULTS)/6_1_fill.* $(ECO_VT_RESULTS)/6_final.* $(ECO_VT_REPORTS)/eco_vt*
 	cp $(ECO_VT_BASE_RESULTS)/1_2_yosys.v $(ECO_VT_BASE_RESULTS)/scan_chains.txt $(ECO_VT_RESULTS)/
 	env ECO_VT_BASE_DB=$(ECO_VT_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_VT_PARASITICS)) \
-	  'ECO_CORNERS=$(ECO_CORNERS)' ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) \
+	  'ECO_CORNERS=$(ECO_CORNERS)' ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) ECO_VT_HOLD_TARGET=$(ECO_VT_HOLD_TARGET) \
 	  ECO_VT_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb \
 	  $(ECO_VT_MAKE) NUM_CORES=2 run RUN_SCRIPT=$(BACKEND_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	test -f $(ECO_VT_RESULTS)/6_1_fill.odb
