@@ -84,7 +84,19 @@ ECO_PORT_LATE_PS ?= off
 ECO_PORT_EARLY_PS ?= 25
 ECO_PORT_CLOCK_MASTER ?= BUFx12f_ASAP7_75t_L
 
-ECO_MAKE = env TMPDIR=/tmp ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS) ECO_PORT_CLOCK_MASTER=$(ECO_PORT_CLOCK_MASTER) ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+# What the round repairs: "all" (slew, capacitance, setup and hold) or
+# "design" (slew and capacitance alone)
+ECO_REPAIR ?= all
+
+# How the round routes: "all" routes every signal net again in a session of
+# its own on the edited design read from DEF, with its guides
+# (flow/eco_route.tcl); "changed" routes only the changed nets, in the edit
+# session itself, on the routed database, where the router sees every other
+# wire as it is and may move it (a trial, run r33).
+ECO_ROUTE_MODE ?= all
+ECO_EDIT_CORES = $(if $(filter changed,$(ECO_ROUTE_MODE)),$(ECO_ROUTE_CORES),$(ECO_CORES))
+
+ECO_MAKE = env TMPDIR=/tmp ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS) ECO_PORT_CLOCK_MASTER=$(ECO_PORT_CLOCK_MASTER) ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
   'ECO_CORNERS=$(ECO_CORNERS)' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -107,13 +119,16 @@ eco:
 	mkdir -p $(ECO_OBJECTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
-	  $(ECO_MAKE) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_edit
-	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
 	  ECO_ANTENNAS=$(ECO_REPORTS)/eco_antennas.log ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(ECO_MAKE) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	  $(ECO_MAKE) NUM_CORES=$(ECO_EDIT_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_edit
+	if test "$(ECO_ROUTE_MODE)" = all; then \
+	  env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
+	    ECO_ANTENNAS=$(ECO_REPORTS)/eco_antennas.log ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(ECO_MAKE) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route && \
+	  grep 'FLW-0920' $(ECO_LOGS)/6_eco_route.log >> $(ECO_REPORTS)/eco_round.txt; fi
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	grep 'FLW-0920' $(ECO_LOGS)/6_eco_route.log >> $(ECO_REPORTS)/eco_round.txt
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_MAKE) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 	$(MAKE) --no-print-directory route-timing BACKEND_VARIANT=$(ECO_VARIANT) BACKEND_CORES=$(ECO_CORES) TIMING_DB=6_final.odb
@@ -145,7 +160,8 @@ eco_key = { for file in $(ECO_KEY_FILES) $(ECO_BASE_RESULTS)/6_final.odb $(ECO_B
   for file in $(ECO_PARASITICS)/*.spef; do grep -v '^\*DATE' $$file | sha256sum; done; \
   cat $(FLOW_HOME)/scripts/*.tcl | sha256sum; openroad -version; \
   echo '$(ECO_BASE) $(ECO_VARIANT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_PORT_LATE_PS)' \
-    '$(ECO_PORT_EARLY_PS) $(ECO_PORT_CLOCK_MASTER) $(ECO_ROUTE_CORES) $(ECO_CORES) $(ECO_ROUTE_END_ITERATION)'; } | sha256sum | cut -d' ' -f1
+    '$(ECO_PORT_EARLY_PS) $(ECO_PORT_CLOCK_MASTER) $(ECO_ROUTE_CORES) $(ECO_CORES) $(ECO_ROUTE_END_ITERATION)' \
+    '$(ECO_REPAIR) $(ECO_ROUTE_MODE)'; } | sha256sum | cut -d' ' -f1
 
 eco-kept:
 	@test -n "$(ECO_PARASITICS)" || { echo "eco-kept: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }

@@ -101,11 +101,14 @@ if {$::env(ECO_PORT_LATE_PS) ne "off"} {
   flush $record
 }
 
+# ECO_REPAIR "design" repairs slew and capacitance alone (flow/eco.mk)
 repair_design_helper
-repair_timing_helper -setup -sequence sizeup,swap,clone,split
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+if {$::env(ECO_REPAIR) eq "all"} {
+  repair_timing_helper -setup -sequence sizeup,swap,clone,split
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+}
 eco_summary "after repair, changed nets on global routes"
 puts $record [port_spread "after repair" $port_clocks WC]
 report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -179,22 +182,24 @@ set line [format "cells added %d, resized %d, moved %d, removed %d" {*}[dict val
 utl::info FLW 854 $line
 puts $record $line
 
-# reroute every signal net
-# Routed with every other net held as special wiring, the changed nets of
-# run r21's round came out clean in the router's view, but sign-off's DRC
-# found 77 corner-to-corner and parallel spacing faults on M2 to M5 between
-# them and the held wires, in 103 of 512 windows (run r23): the router does
-# not apply those rules against special wiring. Every signal net is
-# therefore routed again on its guides, as in the flow's detailed route.
-set kept [dict size $touched]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set touched [$net getName] 1
+# reroute every signal net (ECO_ROUTE_MODE "all")
+if {$::env(ECO_ROUTE_MODE) eq "all"} {
+  # Routed with every other net held as special wiring, the changed nets of
+  # run r21's round came out clean in the router's view, but sign-off's DRC
+  # found 77 corner-to-corner and parallel spacing faults on M2 to M5 between
+  # them and the held wires, in 103 of 512 windows (run r23): the router does
+  # not apply those rules against special wiring. Every signal net is
+  # therefore routed again on its guides, as in the flow's detailed route.
+  set kept [dict size $touched]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
   }
+  set line "[expr {[dict size $touched] - $kept}] routed nets besides the $kept changed ones to reroute"
+  utl::info FLW 862 $line
+  puts $record $line
 }
-set line "[expr {[dict size $touched] - $kept}] routed nets besides the $kept changed ones to reroute"
-utl::info FLW 862 $line
-puts $record $line
 
 # take the wires off every touched net
 set rerouted {}
@@ -226,16 +231,49 @@ global_route -end_incremental -allow_congestion
 global_connect
 source [file join $flow_dir supplies.tcl]
 
+# ECO_ROUTE_MODE "changed": route the changed nets here, on the routed
+# database, where the router sees every other net's wires as they are
+if {$::env(ECO_ROUTE_MODE) eq "changed"} {
+  # only the changed nets keep guides, so that the router leaves the others
+  set rerouted_names [dict create]
+  foreach name $rerouted {
+    dict set rerouted_names $name 1
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $rerouted_names [$net getName]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  utl::info FLW 921 "guides cleared on $cleared nets, [llength $rerouted] nets to route"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $::env(ECO_DRC)
+  check_antennas -report_file $::env(ECO_ANTENNAS)
+  set violations 0
+  if {[file exists $::env(ECO_DRC)]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $::env(ECO_DRC)]]
+  }
+  set line [format "%d nets rerouted on the routed database, %d route violations, in %.1f min" \
+    [llength $rerouted] $violations [expr {([clock seconds] - $started) / 60.0}]]
+  utl::info FLW 920 $line
+  puts $record $line
+}
+
 # fill and connect the fill's supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 source [file join $flow_dir supplies.tcl]
 
-# write the edited design for the route session
-write_db $::env(ECO_EDITED).odb
-write_def $::env(ECO_EDITED).def
-write_guides $::env(ECO_EDITED).guide
+# write the edited design for the route session, or the routed one
+if {$::env(ECO_ROUTE_MODE) eq "changed"} {
+  write_db $::env(ECO_OUTPUT)
+} else {
+  write_db $::env(ECO_EDITED).odb
+  write_def $::env(ECO_EDITED).def
+  write_guides $::env(ECO_EDITED).guide
+}
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 set line [format "ECO edits done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 utl::info FLW 858 $line

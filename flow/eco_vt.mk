@@ -33,6 +33,14 @@ ECO_VT_MAKE = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 
 .PHONY: eco-vt eco-vt-bad
 
+# The scan chain list names each flop's master: give the swapped flops
+# their new one. The swap list escapes brackets, the chain list does not.
+define eco_vt_chains
+awk 'NR == FNR { if ($$0 !~ /^#/ && NF == 3) { name = $$1; gsub(/\\/, "", name); master[name] = $$3 }; next } \
+  !/^#/ && ($$3 in master) { $$4 = master[$$3] } { print }' \
+  $(ECO_VT_REPORTS)/eco_vt_changes.txt $(ECO_VT_BASE_RESULTS)/scan_chains.txt > $(ECO_VT_RESULTS)/scan_chains.txt
+endef
+
 # Swap the drivers of pins over the slew limit, the cells on the paths under
 # the setup margin and those on the paths under the hold target, then write the final report,
 # GDS and timing of the variant. Cells, places and wires are the base's.
@@ -49,6 +57,7 @@ eco-vt:
 	  ECO_VT_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb \
 	  $(ECO_VT_MAKE) NUM_CORES=2 run RUN_SCRIPT=$(BACKEND_DIR)/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	test -f $(ECO_VT_RESULTS)/6_1_fill.odb
+	$(eco_vt_chains)
 	cp $(ECO_VT_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_final.sdc
 	$(ECO_VT_MAKE) NUM_CORES=2 do-6_report do-gds
 	$(MAKE) --no-print-directory route-timing BACKEND_VARIANT=$(ECO_VT_VARIANT) BACKEND_CORES=2 TIMING_DB=6_final.odb
