@@ -108,19 +108,25 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The edit chooses each spare by its distance plus 2 um for each net wired over it, and takes a spare under a net with less than 30 ps of setup or 10 ps of hold slack in the base's sign-off timing only where no other is left (``flow/eco_b1.tcl``). Two mend rounds after the route run the router's own rule check on the routed database, free both nets of each fault between a rerouted net and another, and route them again (``flow/eco_mend.tcl``).
      - B1 sign-off (slack, routing, DRC) on the final base.
-     - open (run r31): the edit now takes each request flag's AOI21 before the old D's inverter and puts the inverter at the AOI21; on r31's final base B1 meets setup (+5.8 ps at SS; change A's lane-2 path +15.0 ps) and hold (+0.4 ps at SS), and sign-off finds 14 routing faults and 5 DRC markers against the held wiring (mend checks 43, 19, 15). The spare choice still weighs wire, not the changed path's slack. Run r30: on r30's base B1 missed setup by 27.0 ps at SS on change A's own lane-2 path to ``bank_req_valid``, because the inverter, chosen first with the flop as its point, landed beyond the flop; sign-off found 28 routing faults against the held wiring (mend checks 64, 43, 29). Run r27: change A now runs through one AOI21 a flag, with a buffer for far flags, and each spare is chosen by the wire it adds; B1 meets setup (+0.7 ps at SS), but sign-off finds 29 routing faults and 10 DRC markers against the held wiring (mend checks 60, 35, 30), four clock leaf nets over used spares were routed again, and a route with twice the spacing on the rerouted nets did not converge. Run r26: the rerouted neighbour nets fell from 102 to 58 and the neighbour net's setup miss is gone, but the new choice took change A's credit compare in lane 2 further from its path, which now misses setup by 38.4 ps; the mend rounds took the faults from 47 to 25 in the flow's checks, and sign-off finds 24 routing faults and 5 DRC markers (r25: 73 and 23), since each round again holds every other net as special wiring. The mend check read the whole block into the router at about 34 GB. Listed under the ``qmux_b1`` rows of ``signoff/pending``
+     - open (run r33): on run r33's final base (run r32's layout, the RTL of 403d540) B1 meets setup (+20.5 ps at SS; ``bank_req_valid`` +101.0, +94.6 and +98.9 ps in lanes 0, 1 and 2) and hold (+1.1 ps at FF), and sign-off finds 12 corner-spacing faults (3 on M2, 8 on M3, 1 on M4) and 5 DRC markers against the held wiring, after mend checks of 40, 18 and 13. Run r31: the edit now takes each request flag's AOI21 before the old D's inverter and puts the inverter at the AOI21; on r31's final base B1 meets setup (+5.8 ps at SS; change A's lane-2 path +15.0 ps) and hold (+0.4 ps at SS), and sign-off finds 14 routing faults and 5 DRC markers against the held wiring (mend checks 43, 19, 15). The spare choice still weighs wire, not the changed path's slack. Run r30: on r30's base B1 missed setup by 27.0 ps at SS on change A's own lane-2 path to ``bank_req_valid``, because the inverter, chosen first with the flop as its point, landed beyond the flop; sign-off found 28 routing faults against the held wiring (mend checks 64, 43, 29). Run r27: change A now runs through one AOI21 a flag, with a buffer for far flags, and each spare is chosen by the wire it adds; B1 meets setup (+0.7 ps at SS), but sign-off finds 29 routing faults and 10 DRC markers against the held wiring (mend checks 60, 35, 30), four clock leaf nets over used spares were routed again, and a route with twice the spacing on the rerouted nets did not converge. Run r26: the rerouted neighbour nets fell from 102 to 58 and the neighbour net's setup miss is gone, but the new choice took change A's credit compare in lane 2 further from its path, which now misses setup by 38.4 ps; the mend rounds took the faults from 47 to 25 in the flow's checks, and sign-off finds 24 routing faults and 5 DRC markers (r25: 73 and 23), since each round again holds every other net as special wiring. The mend check read the whole block into the router at about 34 GB. Listed under the ``qmux_b1`` rows of ``signoff/pending``
    * - S7
      - The port registers' clock arrivals spread beyond 5% of the period (47.15 ps) around their mean: the grant descriptor registers, which take the grant inputs on the west edge, sit on leaf buffers at the far end of the level-4 net of ``clkbuf_4_2_0_core_clk_regs``. That buffer stands at (60.3, 126.8) um, east of its 17 leaf buffers, and on run r25's routed variant its net reached them from 371 to 431 ps at SS, so the registers on the western leaves are clocked about 67 ps after the mean (runs r21 to r26: 57.4 to 67.8 ps).
      - medium
      - None kept. Hanging the late leaves one level higher (run r23) loaded the level-3 nets and missed setup by 54 ps; splitting the late half of each such net onto a copy of its driver at their centre (run r26, a trial on r25's routed variant) gained 18 ps on the placement's estimate, short of the limit, and the repair could not run on the mixed parasitics. Runs r28 and r29 gave only the port registers far from the mean branches of their own in the timing ECO round (``flow/clock_ports.tcl``, off by default): late groups a buffer beside their level-4 buffer and new leaf buffers at their registers, early groups a buffer below their leaf. In r28 sign-off found the grant descriptor registers within 11.1 ps of the mean, but the first flop of scan chain 7 at -47.7 ps, 62.0 ps of clock slew at TT under the one new leaf, and slew, setup and hold misses from the route of every net; r29's round put the port registers within about -38 to +35 ps of sign-off's mean on the flow's extraction, but missed setup by 7.1 ps and hold by 19.3 ps there, because the repair had timed the new branches on their global routes. Sign-off counts from the mean of all registers, which lay 18.3 ps after the port registers' own mean in r28. The branches need a route of their own before the repair: in the tree stage, or a second ECO round.
      - Sign-off clocks check (port skew) at SS, TT and FF.
-     - open: run r32's new layout (the RTL of 403d540, a new placement and tree) meets the port skew in sign-off at every corner (41.4 ps at SS, 42.0 ps at TT, 45.9 ps at FF, no port register outside) with no change to the flow, for a cause that was not analysed; with 1.2 ps of margin at FF, it stands on one placement. Run r31's final base ``eco_vt`` (on r30's tree and routes): 68.6 ps at SS, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst)
+     - met (run r33): the final base ``eco_vt`` on run r32's layout meets the port skew in sign-off at every corner (41.3 ps at SS, 42.1 ps at TT, 45.9 ps at FF, no port register outside); the swap stage undoes any clock buffer swap that widens the port registers' spread in the flow's measure. Run r32's new layout (the RTL of 403d540, a new placement and tree) met the port skew in sign-off at every corner (41.4 ps at SS, 42.0 ps at TT, 45.9 ps at FF, no port register outside) with no change to the flow, for a cause that was not analysed; with 1.2 ps of margin at FF, it stands on one placement. Run r31's final base ``eco_vt`` (on r30's tree and routes): 68.6 ps at SS, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst)
    * - S8
      - The timing ECO round repairs setup on the changed nets' global routes, then routes every net again, which moves each path's delay by several ps. In run r30 (``make signoff`` from a clean checkout) lane 2's ``word_read_q[0]`` to ``stage_data_q[11]`` met setup by 1.3 ps on the global routes after the repair and missed it by 0.5 ps at SS after the route; 135.7 ps of the path's 829 ps of data delay is the placement's buffer ``place11715`` (``BUFx3``) driving 26 loads, the buffer that run r24's record named too. The same path met setup by 3.4 ps in run r26 on other routes, and missed it by 7.1 ps in run r29.
      - medium
      - First attempt (run r31): the round repairs setup with a margin of 5 ps (``ECO_SETUP_MARGIN`` in ``flow/eco.mk``); it left +7.1 ps on the global routes, and the route of every net took the same path to -6.2 ps at SS, so a margin does not bound the route's spread. Second (run r31, kept): a stage after the round, ``make eco-vt`` (``flow/eco_vt.tcl``), swaps the cell of the largest delay on each path under 3 ps of setup for its super-low threshold-voltage twin, whose LEF differs only in the threshold-voltage obstruction layers, so no place or wire changes and sign-off's parasitics stay exact; a swap that costs hold is undone. One swap, ``place11715``, took the path from -6.2 to +4.5 ps on sign-off's parasitics.
      - Sign-off slack at SS on the final base.
-     - open (run r32): on the new layout the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which mends setup only, stopped on an OpenSTA assertion on the routed variant; sign-off of the routed variant meets setup (+9.8 ps at SS) and misses hold at FF by 5.2 ps on 7 endpoints and slew on 40 pins at SS. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
+     - covered (run r33) for its test, the slack check; the slew misses that the round would buffer remain open (``qmux:electrical``). The swap stage now also repairs slew (drivers to the super-low voltage) and hold (super-low data cells back to low, then capture registers' clock buffers to super-low, where the port registers' spread does not widen). On run r32's routed variant it made 13 slew, 14 setup and 25 hold swaps, and sign-off of the final base ``eco_vt`` meets setup (+20.6 ps at SS), hold (+1.1 ps at FF, +3.6 ps at TT) and the port skew, and leaves 7 pins over the slew limit at SS (worst 332.8 ps) and 9 at FF, on nets whose drivers have no faster twin; the round that would buffer them routes every net again (this case), and a trial that routed only its changed nets on the routed database stopped on DRT-1231. Run r32: the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which then mended setup only, stopped on an OpenSTA assertion, since it read paths found before a swap. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
+   * - S9
+     - The core half of the bridge acted on the cfg half's power-up contents. Its request synchronizer has no reset, its acknowledge flag is reset only by ``bridge_core_rst``, and the cfg half's request flag and held fields only by ``bridge_cfg_rst``. With ``core_rst_n`` released two ``core_clk`` periods after power-up and ``cfg_rst_n`` two ``cfg_clk`` periods after it, the core domain left reset about 5.2 ns after power-up, before the bridge reset had reached the core half, and performed the access that the power-up state held (a write of 0 to CTRL, which disabled every lane until software wrote CTRL again).
+     - high
+     - A ready flag in ``core_clk`` (``bridge_core_ready`` in ``rtl/qmux_reset_sync.sv``) is cleared by a core reset that sees ``cfg_rst_n`` low through a synchronizer of its own, and set only while the core half is in reset with ``cfg_rst_n`` seen high and the request synchronizer low. The bridge performs an access only with the flag set. The handover's answer is a core flop set under the same condition and held until the core half leaves reset, and a cfg reset seen while an answer is shown raises the request again, so no stale answer ends a request. A reset of one domain alone leaves the flag as it is.
+     - Unit bench ``ctrl_powerup`` (random power-up states of every flop in the reset synchronizers and the bridge, random release orders and spacings, and the case above), with both synchronizer models; its run on the bridge without the flag must fail. The control unit benches ``ctrl_reset`` and ``ctrl_bridge``. A new layout and sign-off of base and B1.
+     - covered (run r33): ``ctrl_powerup`` passes in CI and fails as it must on the bridge without the flag; run r33's final base, which carries the mend on run r32's layout, passes sign-off's crossings (with the second synchronizer of ``cfg_rst_n`` and the answer flop), equivalence and gate-level simulations
    * - L1
      - The layout pictures of runs r08 to r13 show the south strip and the north-west corner nearly empty while the pair channels and the central channel are crowded. A map of the registers by module on run r13 shows why: the strips were split evenly, as planned for four lanes, and the encoder pins of lane 1 sat beside the north bank row and lane 2's beside the south bank row, so lane 1's packer filled the east of the north bank row and lane 2's the south-east of the bank field, with their word queues beside the crossbar in the west pair channels. In r13, 18 of 379 squares of 10 um had over 70% cell area, and the first detailed route pass left 28,961 violations after 51 minutes.
      - high

@@ -186,14 +186,14 @@ Connect the SoC grid to every strap of both nets, because the block's drop is ju
 
 The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.
 The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
-On run r32's routed base, sign-off finds 0.90% on VDD and 0.84% on VSS at worst. On run r31's final base (variant ``eco_vt``), sign-off finds 6.0 mV (0.86%) on VDD and 10.0 mV (1.43%) on VSS at worst, both at clock buffers, with the grid fed at every M9 pin (runs r30 and r26: 0.86% and 1.43%, 0.86% and 1.42%); the block is not signed off as a whole (the port skew is open), but the IR drop check passes.
+On run r33's final base (variant ``eco_vt``, on run r32's layout), sign-off finds 6.31 mV (0.90%) on VDD and 5.89 mV (0.84%) on VSS at worst, as on r32's routed variant. On run r31's final base (variant ``eco_vt``), sign-off finds 6.0 mV (0.86%) on VDD and 10.0 mV (1.43%) on VSS at worst, both at clock buffers, with the grid fed at every M9 pin (runs r30 and r26: 0.86% and 1.43%, 0.86% and 1.42%); the block is not signed off as a whole (the port skew is open), but the IR drop check passes.
 On run r18's routed layout, with the straps of each net 10.8 um apart, sign-off found 16.8 mV (2.40%) on VDD and 15.5 mV (2.21%) on VSS at worst, at clock cells on rail ends in the pair channels (Quetzal-MUX specification, section IR drop).
 The straps of each net have stood 5.4 um apart since run r21, to bring the drop within the limit.
 Run r24 still dropped 2.06% on VSS, at a level-4 clock buffer 3.8 um past the last VSS stack of its row; from run r25 on the flow keeps every clock-tree cell within 1.35 um of its row's last stack (Quetzal-MUX specification, section IR drop).
 Plan for the block to take up to 1.43% of each rail, and keep the 2% of the specification as its budget until the block is signed off.
 
 The memories draw 54 mW at full rate.
-Sign-off put the block's power on the bench's workload at 113.9 mW on run r32's routed base and 114.0 mW on run r31's final base, as on r30's, r26's and r25's (113.6 mW in run r11), of which 83.9 mW is the macros' power estimated from their Liberty views and the specification's macro power alone.
+Sign-off put the block's power on the bench's workload at 113.9 mW on run r33's final base, as on run r32's routed variant, and 114.0 mW on run r31's final base, as on r30's, r26's and r25's (113.6 mW in run r11), of which 83.9 mW is the macros' power estimated from their Liberty views and the specification's macro power alone.
 
 Scan
 ====
@@ -246,7 +246,7 @@ On run r25, whose ECO round held, ``make views VIEWS_VARIANTS=eco`` built the fi
 On run r26, ``make views VIEWS_VARIANTS=eco`` built the final base's views again, and ``make views-check`` passes on them; so does ``make views VIEWS_VARIANTS=b1`` with r26's B1 database.
 On run r30, from a clean checkout, ``make views VIEWS_VARIANTS=eco`` built the final base's views in 7 minutes and ``make views-check`` passes on them. Each Liberty model is written in an OpenROAD session with only its own corner loaded, so that a fast model does not take the slow corner's delays: ``enc0_valid``'s clock-to-output rise at the smallest load reads 584.6 ps in the SS model, 437.9 ps in TT and 355.5 ps in FF.
 On run r31, ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 7 minutes and ``make views-check`` passes on them.
-The views of run r32's layout, the first with the RTL of commit 403d540, have not been built.
+On run r33, the first final base with the RTL of commit 403d540 (on run r32's layout), ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 8 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.3 ps in the SS model, 419.7 ps in TT and 341.2 ps in FF. ``make views VIEWS_VARIANTS=b1`` built the B1 views of that run in 9 minutes and ``make views-check`` passes on them. Neither revision is signed off (slew on both, routing and DRC faults on B1), so these views serve integration trials only.
 
 .. list-table::
    :header-rows: 1

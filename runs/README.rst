@@ -338,6 +338,16 @@ utilization of the core by all cells and macros.
      - 0 (global route)
      - 0 (router); sign-off routing, DRC and LVS pass; 40 slew pins over at SS
      - 56.10%
+   * - `r33 <r33_vt_repair.rst>`_
+     - 2026-12-24
+     - e375fd6 to ccc78da on r32's build folder
+     - the threshold-voltage swap extended to slew and hold on r32's routed variant (final base ``eco_vt``), then the record run, the base's own checks and B1 by hand in ``make signoff``'s order
+     - +20.6 (sign-off, SS)
+     - 0.00 (sign-off)
+     - +1.1 (sign-off, FF)
+     - 0 (global route, r32)
+     - 0 (router); sign-off routing, DRC and LVS pass; 7 slew pins over at SS, 9 at FF
+     - 56.10%
 
 Sign-off record
 ---------------
@@ -345,11 +355,10 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r32 (the routed variant, the base of that
-run, ``signoff run signoff/qmux.toml -D variant=route --record``, which
-failed) and its ``qmux_b1`` rows from run r31's B1 respin on r31's final
-base (``signoff run signoff/qmux_b1.toml -D base=eco_vt --record``), on the
-layout before commit 403d540, since B1 has not run on r32's layout.
+Its ``qmux`` rows come from run r33 (the final base ``eco_vt``, ``signoff
+run signoff/qmux.toml -D variant=eco_vt --record``, SIGNOFF OPEN) and its
+``qmux_b1`` rows from run r33's B1 respin on that base (``signoff run
+signoff/qmux_b1.toml -D base=eco_vt --record``, SIGNOFF OPEN).
 
 Checking the floorplan
 ----------------------
