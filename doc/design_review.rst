@@ -120,7 +120,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - First attempt (run r31): the round repairs setup with a margin of 5 ps (``ECO_SETUP_MARGIN`` in ``flow/eco.mk``); it left +7.1 ps on the global routes, and the route of every net took the same path to -6.2 ps at SS, so a margin does not bound the route's spread. Second (run r31, kept): a stage after the round, ``make eco-vt`` (``flow/eco_vt.tcl``), swaps the cell of the largest delay on each path under 3 ps of setup for its super-low threshold-voltage twin, whose LEF differs only in the threshold-voltage obstruction layers, so no place or wire changes and sign-off's parasitics stay exact; a swap that costs hold is undone. One swap, ``place11715``, took the path from -6.2 to +4.5 ps on sign-off's parasitics.
      - Sign-off slack at SS on the final base.
-     - covered (run r33) for its test, the slack check; the slew misses that the round would buffer remain open (``qmux:electrical``). The swap stage now also repairs slew (drivers to the super-low voltage) and hold (super-low data cells back to low, then capture registers' clock buffers to super-low, where the port registers' spread does not widen). On run r32's routed variant it made 13 slew, 14 setup and 25 hold swaps, and sign-off of the final base ``eco_vt`` meets setup (+20.6 ps at SS), hold (+1.1 ps at FF, +3.6 ps at TT) and the port skew, and leaves 7 pins over the slew limit at SS (worst 332.8 ps) and 9 at FF, on nets whose drivers have no faster twin; the round that would buffer them routes every net again (this case), and a trial that routed only its changed nets on the routed database stopped on DRT-1231. Run r32: the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which then mended setup only, stopped on an OpenSTA assertion, since it read paths found before a swap. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
+     - covered (run r33) for its test, the slack check; the slew misses that the round would buffer remain open (``qmux:electrical``). The swap stage now also repairs slew (drivers to the super-low voltage) and hold (super-low data cells back to low, then capture registers' clock buffers to super-low, where the port registers' spread does not widen). On run r32's routed variant it made 13 slew, 14 setup and 25 hold swaps, and sign-off of the final base ``eco_vt`` meets setup (+20.6 ps at SS), hold (+1.1 ps at FF, +3.6 ps at TT) and the port skew, and leaves 7 pins over the slew limit at SS (worst 332.8 ps) and 9 at FF, on nets whose drivers have no faster twin; the round that would buffer them routes every net again (this case), and a trial that routed only its changed nets on the routed database stopped on DRT-1231 and, with that pin's net freed too, left 886 router violations after its first pass. Run r32: the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which then mended setup only, stopped on an OpenSTA assertion, since it read paths found before a swap. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
    * - S9
      - The core half of the bridge acted on the cfg half's power-up contents. Its request synchronizer has no reset, its acknowledge flag is reset only by ``bridge_core_rst``, and the cfg half's request flag and held fields only by ``bridge_cfg_rst``. With ``core_rst_n`` released two ``core_clk`` periods after power-up and ``cfg_rst_n`` two ``cfg_clk`` periods after it, the core domain left reset about 5.2 ns after power-up, before the bridge reset had reached the core half, and performed the access that the power-up state held (a write of 0 to CTRL, which disabled every lane until software wrote CTRL again).
      - high

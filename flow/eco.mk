@@ -95,6 +95,9 @@ ECO_REPAIR ?= all
 # wire as it is and may move it (a trial, run r33).
 ECO_ROUTE_MODE ?= all
 ECO_EDIT_CORES = $(if $(filter changed,$(ECO_ROUTE_MODE)),$(ECO_ROUTE_CORES),$(ECO_CORES))
+# "changed": attempts of the edit session, each adding the net of the pin on
+# which the last one stopped with DRT-1231
+ECO_ROUTE_ATTEMPTS = 6
 
 ECO_MAKE = env TMPDIR=/tmp ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS) ECO_PORT_CLOCK_MASTER=$(ECO_PORT_CLOCK_MASTER) ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
   'ECO_CORNERS=$(ECO_CORNERS)' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -118,10 +121,20 @@ eco:
 	rm -f $(ECO_KEY) $(ECO_NOT_KEPT) $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_final.* $(ECO_REPORTS)/eco_* $(ECO_OBJECTS)/eco_edited.*
 	mkdir -p $(ECO_OBJECTS) $(ECO_REPORTS)
 	cp $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
-	  ECO_ANTENNAS=$(ECO_REPORTS)/eco_antennas.log ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(ECO_MAKE) NUM_CORES=$(ECO_EDIT_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_edit
+	rm -f $(ECO_REPORTS)/eco_extra_pins.txt
+	for attempt in $$(seq 1 $(if $(filter changed,$(ECO_ROUTE_MODE)),$(ECO_ROUTE_ATTEMPTS),1)); do \
+	  env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
+	    ECO_ANTENNAS=$(ECO_REPORTS)/eco_antennas.log ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_EXTRA_PINS=$(ECO_REPORTS)/eco_extra_pins.txt \
+	    $(ECO_MAKE) NUM_CORES=$(ECO_EDIT_CORES) run RUN_SCRIPT=$(BACKEND_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco_edit && break; \
+	  test "$(ECO_ROUTE_MODE)" = changed || exit 1; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/6_eco_edit.log); \
+	  test -n "$$pin" || exit 1; \
+	  echo "eco: attempt $$attempt stopped on DRT-1231 at $$pin"; \
+	  echo "$$pin" >> $(ECO_REPORTS)/eco_extra_pins.txt; \
+	  test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
+	done
 	if test "$(ECO_ROUTE_MODE)" = all; then \
 	  env ECO_EDITED=$(ECO_OBJECTS)/eco_edited ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
 	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DRC=$(ECO_REPORTS)/eco_route_drc.rpt \
@@ -161,7 +174,7 @@ eco_key = { for file in $(ECO_KEY_FILES) $(ECO_BASE_RESULTS)/6_final.odb $(ECO_B
   cat $(FLOW_HOME)/scripts/*.tcl | sha256sum; openroad -version; \
   echo '$(ECO_BASE) $(ECO_VARIANT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_PORT_LATE_PS)' \
     '$(ECO_PORT_EARLY_PS) $(ECO_PORT_CLOCK_MASTER) $(ECO_ROUTE_CORES) $(ECO_CORES) $(ECO_ROUTE_END_ITERATION)' \
-    '$(ECO_REPAIR) $(ECO_ROUTE_MODE)'; } | sha256sum | cut -d' ' -f1
+    '$(ECO_REPAIR) $(ECO_ROUTE_MODE) $(ECO_ROUTE_ATTEMPTS)'; } | sha256sum | cut -d' ' -f1
 
 eco-kept:
 	@test -n "$(ECO_PARASITICS)" || { echo "eco-kept: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }

@@ -201,6 +201,30 @@ if {$::env(ECO_ROUTE_MODE) eq "all"} {
   puts $record $line
 }
 
+# ECO_ROUTE_MODE "changed": add the nets of pins on which an earlier
+# attempt's router found no access point (DRT-1231), one per line in
+# ECO_EXTRA_PINS, as the sign-off command's help on closing (section asap7)
+# advises: their wires go too, and they are routed again with the rest
+if {$::env(ECO_ROUTE_MODE) eq "changed" && [file exists $::env(ECO_EXTRA_PINS)]} {
+  set listing [open $::env(ECO_EXTRA_PINS)]
+  foreach line [split [read $listing] \n] {
+    if {$line eq "" || ![regexp {^(.*)/([^/]+)$} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      utl::error FLW 922 "no net on the pin $line of ECO_EXTRA_PINS"
+    }
+    set net_name [[[$inst findITerm $pin_name] getNet] getName]
+    dict set touched $net_name 1
+    utl::info FLW 922 "$net_name (pin $line) is routed again as well"
+  }
+  close $listing
+}
+
 # take the wires off every touched net
 set rerouted {}
 foreach name [lsort [dict keys $touched]] {

@@ -116,9 +116,25 @@ other net's guides cleared, finished pin access in 3.5 minutes, and
 stopped after 3 minutes of routing, at 20% of its first pass, with
 DRT-1231: ``g_lane[0].u_packer.buffer_entries[301]$_DFF_P_/D`` has no
 access point, a pin of a net the round had not touched. Memory rose to
-30 GB by then. The trial was not repeated; the sign-off command's help on
-closing (section asap7) describes this stop and routes again after freeing
-that net's wire too.
+30 GB by then. The sign-off command's help on closing (section asap7)
+describes this stop and routes again after freeing that net's wire too, so
+``make eco`` now retries with the named pin's net added (``flow/eco.mk``,
+``ECO_ROUTE_ATTEMPTS``). The second attempt, with lane 0's ``beat[143]``
+freed as well, passed that point, but its first pass ended with 886
+violations::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0      0      1      0      8      0      4      0      3
+  EOL                  0      1      0      1      0      2      0      0      0     10      0
+  Metal Spacing       98    509      0      9      0      2      0      1      0     10      0
+  Recheck              0     12      0      6      0      6      0      2      0      0      0
+  Short                0     21      2     20      0     10      2     24      0     59      0
+  eolKeepOut           0      9      0     12      0      9      0      3      0     30      0
+
+and its second pass still had 793 half way, at 17 minutes a pass and
+39 GB, so it was stopped. Why a route of 19 nets on the routed database
+leaves that many violations has not been analysed; the CI run of 697f527
+ran beside both attempts.
 
 Base release run
 ----------------
@@ -191,8 +207,8 @@ Left open
 
 - Base and B1: the slew pins whose drivers have no faster twin. They need
   a stronger driver or a buffer and a route of the changed nets that keeps
-  the rest; the trial above stopped on DRT-1231, and the sign-off
-  command's help on closing names a remedy that has not been tried.
+  the rest; the trial above stopped on DRT-1231 and, with the pin's net
+  freed too, did not converge in the time there was.
 - B1: the corner-spacing faults between rerouted and held wires (design
   review S6).
 - Utilization with spares, 56.1% (design review L2).
