@@ -179,5 +179,5 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - open: the items left for the next placement (a stronger read gate, spares off the columns, the rule on legalized stages, the row search by segment) have not been acted on; runs r18 and r21 place as r17 did
 
 Two points were noted without a fault.
-With an eight-beat output buffer, the credit window at the B1 threshold and with a repeater stage left only about 5% throughput margin, so the buffer holds twelve beats.
+An eight-beat output buffer leaves a window of four beats in B1 while a partial beat is open, which over the ten-cycle round trip with a repeater stage is 0.4 beats per cycle, less than the 0.5 that 8 bytes per cycle need (specification, section Credit window and throughput), so the buffer holds twelve beats.
 The list length field cannot express 512 entries, so the largest list is 511 entries.
