@@ -91,12 +91,23 @@ include eco/b1.mk tb/b1_bench.mk
 # routed variant; if it stops on an error, the target goes on the same way
 # and fails at the end. The threshold-voltage swap (flow/eco_vt.mk) then
 # repairs the last slew, setup and hold misses on sign-off's parasitics of
-# that variant without touching a wire; its variant eco_vt is the final
-# base. The B1 respin follows on the final base. Every step after
-# the round runs even where an earlier one fails, and the target fails at
-# the end if any did.
+# that variant without touching a wire (variant eco_vt). A slew round on
+# sign-off's parasitics of eco_vt then buffers the pins still over the slew
+# target (variant eco_slew), and a hold round on sign-off's parasitics of
+# eco_slew mends the hold that its faster nets lose (variant eco_hold, the
+# final base); each routes only the nets it changed, on the routed
+# database. The hold round runs where the slew round ran to its end, kept
+# or not, and is kept unless it leaves the flow's timing worse than
+# eco_vt's; otherwise eco_vt is the final base. The B1 respin follows on
+# the final base. Every step after the first round runs even where an
+# earlier one fails, and the target fails at the end if any did.
 ROUTE_PARASITICS = build/signoff/route_parasitics
 FINAL_PARASITICS = build/signoff/eco_parasitics
+VT_PARASITICS = build/signoff/eco_vt_parasitics
+SLEW_PARASITICS = build/signoff/eco_slew_parasitics
+# the slew and hold rounds' settings (flow/eco.mk)
+SLEW_ROUND = ECO_REPAIR=design ECO_ROUTE_MODE=changed ECO_SLEW_MARGIN=3 ECO_FAR_LOADS=10
+HOLD_ROUND = ECO_REPAIR=hold ECO_ROUTE_MODE=changed
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ROUTE_PARASITICS)
 	status=0; final=eco; \
@@ -106,6 +117,15 @@ signoff: gds
 	{ signoff run $(SIGNOFF_CONFIG) -D variant=$$final --only parasitics --out $(FINAL_PARASITICS) && \
 	  $(MAKE) eco-vt ECO_VT_BASE=$$final ECO_VT_VARIANT=eco_vt ECO_VT_PARASITICS=$(FINAL_PARASITICS)/parasitics && \
 	  final=eco_vt; } || { echo "signoff: the VT swap failed, so $$final is signed off"; status=1; }; \
+	{ signoff run $(SIGNOFF_CONFIG) -D variant=$$final --only parasitics --out $(VT_PARASITICS) && \
+	  { $(MAKE) eco-kept ECO_BASE=$$final ECO_VARIANT=eco_slew $(SLEW_ROUND) ECO_PARASITICS=$(VT_PARASITICS)/parasitics || \
+	    test -f build/flow/results/asap7/qmux/eco_slew/eco_not_kept.txt; } && \
+	  signoff run $(SIGNOFF_CONFIG) -D variant=eco_slew --only parasitics --out $(SLEW_PARASITICS) && \
+	  $(MAKE) eco-kept ECO_BASE=eco_slew ECO_VARIANT=eco_hold ECO_COMPARE_BASE=$$final $(HOLD_ROUND) \
+	    ECO_PARASITICS=$(SLEW_PARASITICS)/parasitics && \
+	  final=eco_hold; } || { if test -f build/flow/results/asap7/qmux/eco_hold/eco_not_kept.txt; then \
+	    echo "signoff: the hold round is not kept, so $$final is signed off"; \
+	  else echo "signoff: the slew or hold round failed, so $$final is signed off"; status=1; fi; }; \
 	results=build/flow/results/asap7/qmux/$$final; reports=build/flow/reports/asap7/qmux/$$final; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$$final --record || status=1; \
 	$(MAKE) scan-shift DB=$$results/6_final.odb || status=1; \

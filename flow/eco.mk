@@ -84,9 +84,20 @@ ECO_PORT_LATE_PS ?= off
 ECO_PORT_EARLY_PS ?= 25
 ECO_PORT_CLOCK_MASTER ?= BUFx12f_ASAP7_75t_L
 
-# What the round repairs: "all" (slew, capacitance, setup and hold) or
-# "design" (slew and capacitance alone)
+# Loads over the slew target (the limit less ECO_SLEW_MARGIN) that
+# repair_design leaves get a buffer of type ECO_FAR_MASTER half way between
+# their driver and their centre, with every load of the net within
+# ECO_FAR_LOADS um (Manhattan) of that centre (flow/eco_split.tcl); "off"
+# leaves them.
+ECO_FAR_LOADS ?= off
+ECO_FAR_MASTER ?= BUFx4f_ASAP7_75t_L
+
+# What the round repairs: "all" (slew, capacitance, setup and hold),
+# "design" (slew and capacitance alone) or "hold" (hold alone)
 ECO_REPAIR ?= all
+
+# The variant whose flow timing the round must not make worse (eco_compare.py)
+ECO_COMPARE_BASE ?= $(ECO_BASE)
 
 # How the round routes: "all" routes every signal net again in a session of
 # its own on the edited design read from DEF, with its guides
@@ -99,7 +110,7 @@ ECO_EDIT_CORES = $(if $(filter changed,$(ECO_ROUTE_MODE)),$(ECO_ROUTE_CORES),$(E
 # which the last one stopped with DRT-1231
 ECO_ROUTE_ATTEMPTS = 6
 
-ECO_MAKE = env TMPDIR=/tmp ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS) ECO_PORT_CLOCK_MASTER=$(ECO_PORT_CLOCK_MASTER) ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+ECO_MAKE = env TMPDIR=/tmp ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE) ECO_FAR_LOADS=$(ECO_FAR_LOADS) ECO_FAR_MASTER=$(ECO_FAR_MASTER) ECO_PORT_LATE_PS=$(ECO_PORT_LATE_PS) ECO_PORT_EARLY_PS=$(ECO_PORT_EARLY_PS) ECO_PORT_CLOCK_MASTER=$(ECO_PORT_CLOCK_MASTER) ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
   'ECO_CORNERS=$(ECO_CORNERS)' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BACKEND_DIR)/backend_config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(ECO_VARIANT) 'DONT_USE_CELLS=$(FLOW_DONT_USE)' SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -148,7 +159,7 @@ eco:
 	echo "after route, the flow's extraction:" >> $(ECO_REPORTS)/eco_round.txt
 	cat $(ECO_REPORTS)/qmux_6_final_summary.txt >> $(ECO_REPORTS)/eco_round.txt
 	cat $(ECO_REPORTS)/eco_round.txt
-	$(PYTHON) $(BACKEND_DIR)/eco_compare.py $(FLOW_WORK)/reports/asap7/qmux/$(ECO_BASE)/qmux_6_final_summary.txt \
+	$(PYTHON) $(BACKEND_DIR)/eco_compare.py $(FLOW_WORK)/reports/asap7/qmux/$(ECO_COMPARE_BASE)/qmux_6_final_summary.txt \
 	  $(ECO_REPORTS)/qmux_6_final_summary.txt | tee -a $(ECO_REPORTS)/eco_round.txt; \
 	  test $${PIPESTATUS[0]} = 0 || { echo "the round is not kept" > $(ECO_NOT_KEPT); exit 1; }
 
@@ -165,7 +176,7 @@ eco:
 # error writes neither.
 ECO_KEY = $(ECO_RESULTS)/eco_key.txt
 ECO_NOT_KEPT = $(ECO_RESULTS)/eco_not_kept.txt
-ECO_KEY_FILES = $(addprefix $(BACKEND_DIR)/,eco.mk eco.tcl eco_route.tcl eco_timing.tcl eco_compare.py \
+ECO_KEY_FILES = $(addprefix $(BACKEND_DIR)/,eco.mk eco.tcl eco_split.tcl eco_route.tcl eco_timing.tcl eco_compare.py \
   clock_advance.tcl port_clock.tcl clock_ports.tcl supplies.tcl route_timing.tcl backend_config.mk config.mk) \
   $(wildcard $(QMUX_ROOT_DIR)/constraints/*.sdc)
 eco_key = { for file in $(ECO_KEY_FILES) $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/1_2_yosys.v \
@@ -174,7 +185,7 @@ eco_key = { for file in $(ECO_KEY_FILES) $(ECO_BASE_RESULTS)/6_final.odb $(ECO_B
   cat $(FLOW_HOME)/scripts/*.tcl | sha256sum; openroad -version; \
   echo '$(ECO_BASE) $(ECO_VARIANT) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_PORT_LATE_PS)' \
     '$(ECO_PORT_EARLY_PS) $(ECO_PORT_CLOCK_MASTER) $(ECO_ROUTE_CORES) $(ECO_CORES) $(ECO_ROUTE_END_ITERATION)' \
-    '$(ECO_REPAIR) $(ECO_ROUTE_MODE) $(ECO_ROUTE_ATTEMPTS)'; } | sha256sum | cut -d' ' -f1
+    '$(ECO_REPAIR) $(ECO_ROUTE_MODE) $(ECO_ROUTE_ATTEMPTS) $(ECO_FAR_LOADS) $(ECO_FAR_MASTER) $(ECO_COMPARE_BASE)'; } | sha256sum | cut -d' ' -f1
 
 eco-kept:
 	@test -n "$(ECO_PARASITICS)" || { echo "eco-kept: give sign-off's parasitics folder as ECO_PARASITICS"; exit 1; }

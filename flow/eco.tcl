@@ -101,10 +101,26 @@ if {$::env(ECO_PORT_LATE_PS) ne "off"} {
   flush $record
 }
 
-# ECO_REPAIR "design" repairs slew and capacitance alone (flow/eco.mk)
-repair_design_helper
+# ECO_REPAIR (flow/eco.mk): "all" repairs slew and capacitance, then setup,
+# then hold; "design" slew and capacitance alone; "hold" hold alone
+if {$::env(ECO_REPAIR) in {all design}} {
+  repair_design_helper
+
+  # far loads that repair_design leaves over the slew target get a buffer
+  # of their own (flow/eco_split.tcl)
+  if {$::env(ECO_FAR_LOADS) ne "off"} {
+    source [file join $flow_dir eco_split.tcl]
+    foreach line [far_load_repeaters $::env(SLEW_MARGIN) $::env(ECO_FAR_LOADS) $::env(ECO_FAR_MASTER)] {
+      utl::info FLW 931 $line
+      puts $record $line
+    }
+    flush $record
+  }
+}
 if {$::env(ECO_REPAIR) eq "all"} {
   repair_timing_helper -setup -sequence sizeup,swap,clone,split
+}
+if {$::env(ECO_REPAIR) in {all hold}} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -258,21 +274,40 @@ source [file join $flow_dir supplies.tcl]
 # ECO_ROUTE_MODE "changed": route the changed nets here, on the routed
 # database, where the router sees every other net's wires as they are
 if {$::env(ECO_ROUTE_MODE) eq "changed"} {
-  # only the changed nets keep guides, so that the router leaves the others
+  # Every net keeps its guides: the router holds the wires of every net
+  # that has them in its first three passes and routes only the nets
+  # without; later passes rip up, near their markers, only nets that have
+  # guides. Run r33's trial had cleared the guides of the unchanged nets.
+  #
+  # The tree's nets keep the non-default rule (double spacing) that the
+  # tree builder gave them. Read back from the database, their wires break
+  # it wherever the router had tapered them to the default rule at their
+  # pins: run r34's first attempt, with the rules on, found 508 spacing
+  # markers on M2 and 98 on M1 after its second pass, all between clock
+  # nets and the rails or their own gates, where sign-off's DRC finds no
+  # fault on the same wires (run r33). The rules are taken off every net
+  # that is not routed again while the router runs, and put back after.
   set rerouted_names [dict create]
   foreach name $rerouted {
     dict set rerouted_names $name 1
   }
-  set cleared 0
+  set held_rules {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $rerouted_names [$net getName]]} {
-      $net clearGuides
-      incr cleared
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $rerouted_names [$net getName]]} {
+      lappend held_rules [list $net $rule]
+      $net setNonDefaultRule NULL
     }
   }
-  utl::info FLW 921 "guides cleared on $cleared nets, [llength $rerouted] nets to route"
+  utl::info FLW 921 "[llength $rerouted] nets to route, every other net keeps its wires and guides;\
+    the non-default rule is off [llength $held_rules] nets while the router runs"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $::env(ECO_DRC)
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1 -output_drc $::env(ECO_DRC) \
+    -drc_report_iter_step 1
+  foreach pair $held_rules {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
   check_antennas -report_file $::env(ECO_ANTENNAS)
   set violations 0
   if {[file exists $::env(ECO_DRC)]} {
