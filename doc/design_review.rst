@@ -114,13 +114,13 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - None kept. Hanging the late leaves one level higher (run r23) loaded the level-3 nets and missed setup by 54 ps; splitting the late half of each such net onto a copy of its driver at their centre (run r26, a trial on r25's routed variant) gained 18 ps on the placement's estimate, short of the limit, and the repair could not run on the mixed parasitics. Runs r28 and r29 gave only the port registers far from the mean branches of their own in the timing ECO round (``flow/clock_ports.tcl``, off by default): late groups a buffer beside their level-4 buffer and new leaf buffers at their registers, early groups a buffer below their leaf. In r28 sign-off found the grant descriptor registers within 11.1 ps of the mean, but the first flop of scan chain 7 at -47.7 ps, 62.0 ps of clock slew at TT under the one new leaf, and slew, setup and hold misses from the route of every net; r29's round put the port registers within about -38 to +35 ps of sign-off's mean on the flow's extraction, but missed setup by 7.1 ps and hold by 19.3 ps there, because the repair had timed the new branches on their global routes. Sign-off counts from the mean of all registers, which lay 18.3 ps after the port registers' own mean in r28. The branches need a route of their own before the repair: in the tree stage, or a second ECO round.
      - Sign-off clocks check (port skew) at SS, TT and FF.
-     - met (run r33): the final base ``eco_vt`` on run r32's layout meets the port skew in sign-off at every corner (41.3 ps at SS, 42.1 ps at TT, 45.9 ps at FF, no port register outside); the swap stage undoes any clock buffer swap that widens the port registers' spread in the flow's measure. Run r32's new layout (the RTL of 403d540, a new placement and tree) met the port skew in sign-off at every corner (41.4 ps at SS, 42.0 ps at TT, 45.9 ps at FF, no port register outside) with no change to the flow, for a cause that was not analysed; with 1.2 ps of margin at FF, it stands on one placement. Run r31's final base ``eco_vt`` (on r30's tree and routes): 68.6 ps at SS, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst)
+     - met (run r34): the final base ``eco_hold`` on run r32's layout meets the port skew in sign-off at every corner (41.3 ps at SS, 42.2 ps at TT, 46.0 ps at FF, no port register outside); its slew and hold rounds changed no clock net's wires. Run r33: the final base ``eco_vt`` met it too (41.3, 42.1 and 45.9 ps); the swap stage undoes any clock buffer swap that widens the port registers' spread in the flow's measure. Run r32's new layout (the RTL of 403d540, a new placement and tree) met the port skew in sign-off at every corner (41.4 ps at SS, 42.0 ps at TT, 45.9 ps at FF, no port register outside) with no change to the flow, for a cause that was not analysed; with 1.2 ps of margin at FF, it stands on one placement. Run r31's final base ``eco_vt`` (on r30's tree and routes): 68.6 ps at SS, 39 of 1,337 port registers outside (run r26: 66.7 ps); four attempts recorded (r23, r26, r28, r29, runs/r28_port_branches.rst)
    * - S8
      - The timing ECO round repairs setup on the changed nets' global routes, then routes every net again, which moves each path's delay by several ps. In run r30 (``make signoff`` from a clean checkout) lane 2's ``word_read_q[0]`` to ``stage_data_q[11]`` met setup by 1.3 ps on the global routes after the repair and missed it by 0.5 ps at SS after the route; 135.7 ps of the path's 829 ps of data delay is the placement's buffer ``place11715`` (``BUFx3``) driving 26 loads, the buffer that run r24's record named too. The same path met setup by 3.4 ps in run r26 on other routes, and missed it by 7.1 ps in run r29.
      - medium
      - First attempt (run r31): the round repairs setup with a margin of 5 ps (``ECO_SETUP_MARGIN`` in ``flow/eco.mk``); it left +7.1 ps on the global routes, and the route of every net took the same path to -6.2 ps at SS, so a margin does not bound the route's spread. Second (run r31, kept): a stage after the round, ``make eco-vt`` (``flow/eco_vt.tcl``), swaps the cell of the largest delay on each path under 3 ps of setup for its super-low threshold-voltage twin, whose LEF differs only in the threshold-voltage obstruction layers, so no place or wire changes and sign-off's parasitics stay exact; a swap that costs hold is undone. One swap, ``place11715``, took the path from -6.2 to +4.5 ps on sign-off's parasitics.
      - Sign-off slack at SS on the final base.
-     - covered (run r33) for its test, the slack check; the slew misses that the round would buffer remain open (``qmux:electrical``). The swap stage now also repairs slew (drivers to the super-low voltage) and hold (super-low data cells back to low, then capture registers' clock buffers to super-low, where the port registers' spread does not widen). On run r32's routed variant it made 13 slew, 14 setup and 25 hold swaps, and sign-off of the final base ``eco_vt`` meets setup (+20.6 ps at SS), hold (+1.1 ps at FF, +3.6 ps at TT) and the port skew, and leaves 7 pins over the slew limit at SS (worst 332.8 ps) and 9 at FF, on nets whose drivers have no faster twin; the round that would buffer them routes every net again (this case), and a trial that routed only its changed nets on the routed database stopped on DRT-1231 and, with that pin's net freed too, left 886 router violations after its first pass. Run r32: the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which then mended setup only, stopped on an OpenSTA assertion, since it read paths found before a swap. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
+     - covered (run r34): the slew and hold rounds after the swap route only their changed nets on the routed database and keep every other net's wires (``ECO_ROUTE_MODE=changed``), so they move no other path; sign-off of the final base ``eco_hold`` passes, with setup +17.1 ps at SS, hold +2.6 ps at FF and no pin over the slew limit. Run r33: the swap stage now also repairs slew (drivers to the super-low voltage) and hold (super-low data cells back to low, then capture registers' clock buffers to super-low, where the port registers' spread does not widen). On run r32's routed variant it made 13 slew, 14 setup and 25 hold swaps, and sign-off of the final base ``eco_vt`` meets setup (+20.6 ps at SS), hold (+1.1 ps at FF, +3.6 ps at TT) and the port skew, and leaves 7 pins over the slew limit at SS (worst 332.8 ps) and 9 at FF, on nets whose drivers have no faster twin; the round that would buffer them routes every net again (this case), and a trial that routed only its changed nets on the routed database stopped on DRT-1231 and, with that pin's net freed too, left 886 router violations after its first pass. Run r32: the round repaired hold on the global routes (+3.1 ps at FF), and its route of every net left -12.5 ps at FF on the flow's extraction (routed variant -5.2 ps), so it was not kept; the swap, which then mended setup only, stopped on an OpenSTA assertion, since it read paths found before a swap. Run r31: sign-off of the final base ``eco_vt`` met setup at SS by 5.5 ps and hold at FF by 1.7 ps, where the round's own variant ``eco`` missed setup by 6.2 ps; that run's swap and later steps ran by hand
    * - S9
      - The core half of the bridge acted on the cfg half's power-up contents. Its request synchronizer has no reset, its acknowledge flag is reset only by ``bridge_core_rst``, and the cfg half's request flag and held fields only by ``bridge_cfg_rst``. With ``core_rst_n`` released two ``core_clk`` periods after power-up and ``cfg_rst_n`` two ``cfg_clk`` periods after it, the core domain left reset about 5.2 ns after power-up, before the bridge reset had reached the core half, and performed the access that the power-up state held (a write of 0 to CTRL, which disabled every lane until software wrote CTRL again).
      - high
@@ -150,7 +150,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - Each DMA data bit gets one buffer for its loads in the north bank row and one for the south row, at the centre of its loads, before the resizer (``flow/fanout_trees.tcl``). With the packers moved out of the bank field (L1), the bank read registers stay beside their bank, so the read gate's branch stays short.
      - Run r14 electrical report at global route. Sign-off slew and clock slew checks.
-     - covered (run r26): the timing ECO round now repairs slew and capacitance 10% under the limits (``ECO_SLEW_MARGIN`` in ``flow/eco.mk``), and sign-off of the final base finds no pin over the slew limit at any corner in either mode (worst 308.8 ps at SS, 311.3 ps at FF). Earlier: the clock slew passes in sign-off in run r18. 17 pins were still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24). Run r25's round was kept: 6 pins are over at SS (up to 322.7 ps) and 21 at FF (up to 327.1 ps) on the final base, on nets whose slew the round's route of every net made worse than its repair on the global routes foresaw. A trial that swapped three of their drivers to SLVT in place left 15 of the 26 pins over and was not kept (run r25)
+     - covered (run r34): sign-off of the final base ``eco_hold`` finds no pin over the slew limit at any corner in either mode (worst 307.5 ps at SS, 297.0 ps at TT, 318.3 ps at FF, the last on a load of ``net9750``, 118 loads behind a ``BUFx24``). On run r32's layout the round that routes every net again was not kept, and run r33's swaps left 7 pins over at SS and 9 at FF on four nets; run r34's slew round buffered them (``repair_design`` at a 3% margin and a repeater half way to ``net10287``'s four far loads, ``flow/eco_split.tcl``) and routed only the changed nets. Run r26: the timing ECO round repaired slew and capacitance 10% under the limits (``ECO_SLEW_MARGIN`` in ``flow/eco.mk``), and sign-off found no pin over the limit (worst 308.8 ps at SS, 311.3 ps at FF). Earlier: the clock slew passes in sign-off in run r18. 17 pins were still over 320 ps at SS (up to 355.7 ps, r11: 470 ps on 46 pins) and 12 at FF (321.4 ps) on the routed layout, on nets that the flow's repair at global route had left within the limit, among them a DMA intake register's output and bank read registers' outputs to scan inputs. In run r21 122 pins are over at SS (up to 359.9 ps) and in run r24 73 (up to 351.5 ps); the timing ECO rounds of r21 and r24 repaired them on their global routes, but neither round was kept (runs r21 and r24). Run r25's round was kept: 6 pins are over at SS (up to 322.7 ps) and 21 at FF (up to 327.1 ps) on the final base, on nets whose slew the round's route of every net made worse than its repair on the global routes foresaw. A trial that swapped three of their drivers to SLVT in place left 15 of the 26 pins over and was not kept (run r25)
    * - L5
      - Static IR drop was never computed: the spare gates of run r11 had no supply connection, and the M9 pitch and via stacks were not derived from the current.
      - medium

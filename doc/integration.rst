@@ -186,7 +186,7 @@ Connect the SoC grid to every strap of both nets, because the block's drop is ju
 
 The specification limits the static drop to 2% of the supply on each rail (14 mV at the 0.7 V typical supply), from the M9 straps inward.
 The SoC grid's own drop to the straps adds to it, so the SoC must budget its share of the total separately.
-On run r33's final base (variant ``eco_vt``, on run r32's layout), sign-off finds 6.31 mV (0.90%) on VDD and 5.89 mV (0.84%) on VSS at worst, as on r32's routed variant. On run r31's final base (variant ``eco_vt``), sign-off finds 6.0 mV (0.86%) on VDD and 10.0 mV (1.43%) on VSS at worst, both at clock buffers, with the grid fed at every M9 pin (runs r30 and r26: 0.86% and 1.43%, 0.86% and 1.42%); the block is not signed off as a whole (the port skew is open), but the IR drop check passes.
+On run r34's final base (variant ``eco_hold``, on run r32's layout), sign-off finds 6.31 mV (0.90%) on VDD and 5.89 mV (0.84%) on VSS at worst, as on r32's routed variant and r33's ``eco_vt``. On run r31's final base (variant ``eco_vt``), sign-off finds 6.0 mV (0.86%) on VDD and 10.0 mV (1.43%) on VSS at worst, both at clock buffers, with the grid fed at every M9 pin (runs r30 and r26: 0.86% and 1.43%, 0.86% and 1.42%); the block is not signed off as a whole (the port skew is open), but the IR drop check passes.
 On run r18's routed layout, with the straps of each net 10.8 um apart, sign-off found 16.8 mV (2.40%) on VDD and 15.5 mV (2.21%) on VSS at worst, at clock cells on rail ends in the pair channels (Quetzal-MUX specification, section IR drop).
 The straps of each net have stood 5.4 um apart since run r21, to bring the drop within the limit.
 Run r24 still dropped 2.06% on VSS, at a level-4 clock buffer 3.8 um past the last VSS stack of its row; from run r25 on the flow keeps every clock-tree cell within 1.35 um of its row's last stack (Quetzal-MUX specification, section IR drop).
@@ -235,8 +235,8 @@ The sign-off shift mode times the block in this state, with ``scan_en`` held at 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the final database of each back-end variant in ``VIEWS_VARIANTS``, which are ``eco_vt`` (the base after its timing ECO round and its threshold-voltage swap) and ``b1`` unless you name others.
-A variant without a final database stops the target with an error, so to build base alone you give ``VIEWS_VARIANTS=eco_vt``.
+``make views`` builds the hand-off views from the final database of each back-end variant in ``VIEWS_VARIANTS``, which are ``eco_hold`` (the base after its timing ECO round, its threshold-voltage swap and its slew and hold rounds) and ``b1`` unless you name others.
+A variant without a final database stops the target with an error, so to build base alone you give ``VIEWS_VARIANTS=eco_hold``.
 The views go to ``build/views/VARIANT``, and the logs and run-time copies to ``build/viewswork/VARIANT``.
 Each OpenROAD step runs in a session of its own on two threads, with its script in ``flow/views``.
 For base, on the layout of run r11, the whole target took 15 minutes.
@@ -246,7 +246,8 @@ On run r25, whose ECO round held, ``make views VIEWS_VARIANTS=eco`` built the fi
 On run r26, ``make views VIEWS_VARIANTS=eco`` built the final base's views again, and ``make views-check`` passes on them; so does ``make views VIEWS_VARIANTS=b1`` with r26's B1 database.
 On run r30, from a clean checkout, ``make views VIEWS_VARIANTS=eco`` built the final base's views in 7 minutes and ``make views-check`` passes on them. Each Liberty model is written in an OpenROAD session with only its own corner loaded, so that a fast model does not take the slow corner's delays: ``enc0_valid``'s clock-to-output rise at the smallest load reads 584.6 ps in the SS model, 437.9 ps in TT and 355.5 ps in FF.
 On run r31, ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 7 minutes and ``make views-check`` passes on them.
-On run r33, the first final base with the RTL of commit 403d540 (on run r32's layout), ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 8 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.3 ps in the SS model, 419.7 ps in TT and 341.2 ps in FF. ``make views VIEWS_VARIANTS=b1`` built the B1 views of that run in 9 minutes and ``make views-check`` passes on them. Neither revision is signed off (slew on both, routing and DRC faults on B1), so these views serve integration trials only.
+On run r33, the first final base with the RTL of commit 403d540 (on run r32's layout), ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 8 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.3 ps in the SS model, 419.7 ps in TT and 341.2 ps in FF. ``make views VIEWS_VARIANTS=b1`` built the B1 views of that run in 9 minutes and ``make views-check`` passes on them.
+On run r34, ``make views VIEWS_VARIANTS=eco_hold`` built the views of the signed-off final base in 6 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.6 ps in the SS model, 419.9 ps in TT and 341.3 ps in FF.
 
 .. list-table::
    :header-rows: 1

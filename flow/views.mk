@@ -1,6 +1,6 @@
 # Hand-off views of the routed block
 
-VIEWS_VARIANTS ?= eco_vt b1
+VIEWS_VARIANTS ?= eco_hold b1
 VIEWS_DIR = $(QMUX_ROOT_DIR)/build/views
 VIEWS_WORK = $(QMUX_ROOT_DIR)/build/viewswork
 VIEWS_FLOW = $(QMUX_FLOW_DIR)/views
@@ -22,7 +22,7 @@ views: $(addprefix views-,$(VIEWS_VARIANTS))
 views-%:
 	@for name in 6_final.odb 6_final.gds; do \
 	  test -s $(FLOW_WORK)/results/asap7/qmux/$*/$$name || { \
-	    echo "views: variant $* has no $$name in $(FLOW_WORK)/results/asap7/qmux/$* (VIEWS_VARIANTS=eco_vt builds the final base alone)"; \
+	    echo "views: variant $* has no $$name in $(FLOW_WORK)/results/asap7/qmux/$* (VIEWS_VARIANTS=eco_hold builds the final base alone)"; \
 	    exit 1; }; done
 	@echo "views: variant $*"
 	$(MAKE) --no-print-directory -j1 VIEWS_VARIANT=$* views-files
