@@ -108,7 +108,7 @@ A case is covered when its tests pass, open while a test is missing or has not r
      - medium
      - The edit chooses each spare by its distance plus 2 um for each net wired over it, and takes a spare under a net with less than 30 ps of setup or 10 ps of hold slack in the base's sign-off timing only where no other is left (``flow/eco_b1.tcl``). Two mend rounds after the route run the router's own rule check on the routed database, free both nets of each fault between a rerouted net and another, and route them again (``flow/eco_mend.tcl``).
      - B1 sign-off (slack, routing, DRC) on the final base.
-     - open (run r33): on run r33's final base (run r32's layout, the RTL of 403d540) B1 meets setup (+20.5 ps at SS; ``bank_req_valid`` +101.0, +94.6 and +98.9 ps in lanes 0, 1 and 2) and hold (+1.1 ps at FF), and sign-off finds 12 corner-spacing faults (3 on M2, 8 on M3, 1 on M4) and 5 DRC markers against the held wiring, after mend checks of 40, 18 and 13. Run r31: the edit now takes each request flag's AOI21 before the old D's inverter and puts the inverter at the AOI21; on r31's final base B1 meets setup (+5.8 ps at SS; change A's lane-2 path +15.0 ps) and hold (+0.4 ps at SS), and sign-off finds 14 routing faults and 5 DRC markers against the held wiring (mend checks 43, 19, 15). The spare choice still weighs wire, not the changed path's slack. Run r30: on r30's base B1 missed setup by 27.0 ps at SS on change A's own lane-2 path to ``bank_req_valid``, because the inverter, chosen first with the flop as its point, landed beyond the flop; sign-off found 28 routing faults against the held wiring (mend checks 64, 43, 29). Run r27: change A now runs through one AOI21 a flag, with a buffer for far flags, and each spare is chosen by the wire it adds; B1 meets setup (+0.7 ps at SS), but sign-off finds 29 routing faults and 10 DRC markers against the held wiring (mend checks 60, 35, 30), four clock leaf nets over used spares were routed again, and a route with twice the spacing on the rerouted nets did not converge. Run r26: the rerouted neighbour nets fell from 102 to 58 and the neighbour net's setup miss is gone, but the new choice took change A's credit compare in lane 2 further from its path, which now misses setup by 38.4 ps; the mend rounds took the faults from 47 to 25 in the flow's checks, and sign-off finds 24 routing faults and 5 DRC markers (r25: 73 and 23), since each round again holds every other net as special wiring. The mend check read the whole block into the router at about 34 GB. Listed under the ``qmux_b1`` rows of ``signoff/pending``
+     - open (run r34): on run r34's final base ``eco_hold`` B1 meets setup (+17.1 ps at SS; ``bank_req_valid`` +101.0, +94.4 and +98.9 ps in lanes 0, 1 and 2), hold (+2.6 ps at FF) and the slew limit, and sign-off finds 11 corner-spacing faults (3 on M2, 7 on M3, 1 on M4) and 4 DRC markers against the held wiring, after mend checks of 37, 17 and 12. Run r33: on run r33's final base (run r32's layout, the RTL of 403d540) B1 met setup (+20.5 ps at SS; ``bank_req_valid`` +101.0, +94.6 and +98.9 ps in lanes 0, 1 and 2) and hold (+1.1 ps at FF), and sign-off finds 12 corner-spacing faults (3 on M2, 8 on M3, 1 on M4) and 5 DRC markers against the held wiring, after mend checks of 40, 18 and 13. Run r31: the edit now takes each request flag's AOI21 before the old D's inverter and puts the inverter at the AOI21; on r31's final base B1 meets setup (+5.8 ps at SS; change A's lane-2 path +15.0 ps) and hold (+0.4 ps at SS), and sign-off finds 14 routing faults and 5 DRC markers against the held wiring (mend checks 43, 19, 15). The spare choice still weighs wire, not the changed path's slack. Run r30: on r30's base B1 missed setup by 27.0 ps at SS on change A's own lane-2 path to ``bank_req_valid``, because the inverter, chosen first with the flop as its point, landed beyond the flop; sign-off found 28 routing faults against the held wiring (mend checks 64, 43, 29). Run r27: change A now runs through one AOI21 a flag, with a buffer for far flags, and each spare is chosen by the wire it adds; B1 meets setup (+0.7 ps at SS), but sign-off finds 29 routing faults and 10 DRC markers against the held wiring (mend checks 60, 35, 30), four clock leaf nets over used spares were routed again, and a route with twice the spacing on the rerouted nets did not converge. Run r26: the rerouted neighbour nets fell from 102 to 58 and the neighbour net's setup miss is gone, but the new choice took change A's credit compare in lane 2 further from its path, which now misses setup by 38.4 ps; the mend rounds took the faults from 47 to 25 in the flow's checks, and sign-off finds 24 routing faults and 5 DRC markers (r25: 73 and 23), since each round again holds every other net as special wiring. The mend check read the whole block into the router at about 34 GB. Listed under the ``qmux_b1`` rows of ``signoff/pending``
    * - S7
      - The port registers' clock arrivals spread beyond 5% of the period (47.15 ps) around their mean: the grant descriptor registers, which take the grant inputs on the west edge, sit on leaf buffers at the far end of the level-4 net of ``clkbuf_4_2_0_core_clk_regs``. That buffer stands at (60.3, 126.8) um, east of its 17 leaf buffers, and on run r25's routed variant its net reached them from 371 to 431 ps at SS, so the registers on the western leaves are clocked about 67 ps after the mean (runs r21 to r26: 57.4 to 67.8 ps).
      - medium

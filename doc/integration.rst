@@ -247,7 +247,7 @@ On run r26, ``make views VIEWS_VARIANTS=eco`` built the final base's views again
 On run r30, from a clean checkout, ``make views VIEWS_VARIANTS=eco`` built the final base's views in 7 minutes and ``make views-check`` passes on them. Each Liberty model is written in an OpenROAD session with only its own corner loaded, so that a fast model does not take the slow corner's delays: ``enc0_valid``'s clock-to-output rise at the smallest load reads 584.6 ps in the SS model, 437.9 ps in TT and 355.5 ps in FF.
 On run r31, ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 7 minutes and ``make views-check`` passes on them.
 On run r33, the first final base with the RTL of commit 403d540 (on run r32's layout), ``make views VIEWS_VARIANTS=eco_vt`` built the final base's views in 8 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.3 ps in the SS model, 419.7 ps in TT and 341.2 ps in FF. ``make views VIEWS_VARIANTS=b1`` built the B1 views of that run in 9 minutes and ``make views-check`` passes on them.
-On run r34, ``make views VIEWS_VARIANTS=eco_hold`` built the views of the signed-off final base in 6 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.6 ps in the SS model, 419.9 ps in TT and 341.3 ps in FF.
+On run r34, ``make views VIEWS_VARIANTS=eco_hold`` built the views of the signed-off final base in 6 minutes and ``make views-check`` passes on them; ``enc0_valid``'s clock-to-output rise at the smallest load reads 560.6 ps in the SS model, 419.9 ps in TT and 341.3 ps in FF. ``make views VIEWS_VARIANTS=b1`` built the B1 views of that run's respin in about 8 minutes and ``make views-check`` passes on them; B1 is not signed off (routing and DRC faults against the held wiring), so its views serve integration trials only.
 
 .. list-table::
    :header-rows: 1

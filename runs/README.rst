@@ -348,6 +348,16 @@ utilization of the core by all cells and macros.
      - 0 (global route, r32)
      - 0 (router); sign-off routing, DRC and LVS pass; 7 slew pins over at SS, 9 at FF
      - 56.10%
+   * - `r34 <r34_slew_hold_rounds.rst>`_
+     - 2026-12-25
+     - b2291c7 on r32's build folder
+     - a slew round and a hold round on r33's final base, each routing only its changed nets on the routed database (final base ``eco_hold``), then the record run, the base's own checks and B1 by hand in ``make signoff``'s order
+     - +17.1 (sign-off, SS)
+     - 0.00 (sign-off)
+     - +2.6 (sign-off, FF)
+     - 0 (global route, r32)
+     - 0 (router); sign-off passes (SIGNOFF PASS), no slew pin over; B1: 11 routing faults and 4 DRC markers against the held wiring
+     - 56.10%
 
 Sign-off record
 ---------------
@@ -355,10 +365,11 @@ Sign-off record
 ``runs/signoff.csv`` is written by ``signoff run signoff/qmux.toml --record``
 (the ``make signoff`` target) and holds the main figures of the last whole
 sign-off run, which the sign-off ``record`` check compares later runs with.
-Its ``qmux`` rows come from run r33 (the final base ``eco_vt``, ``signoff
-run signoff/qmux.toml -D variant=eco_vt --record``, SIGNOFF OPEN) and its
-``qmux_b1`` rows from run r33's B1 respin on that base (``signoff run
-signoff/qmux_b1.toml -D base=eco_vt --record``, SIGNOFF OPEN).
+Its ``qmux`` rows come from run r34 (the final base ``eco_hold``,
+``signoff run signoff/qmux.toml -D variant=eco_hold --record``, SIGNOFF
+PASS) and its ``qmux_b1`` rows from run r34's B1 respin on that base
+(``signoff run signoff/qmux_b1.toml -D base=eco_hold --record``, SIGNOFF
+OPEN).
 
 Checking the floorplan
 ----------------------

@@ -18,16 +18,16 @@ qmux,wire_length_um,671066
 qmux_b1,bench_bytes_per_cycle,38.211
 qmux_b1,bench_cycles,4069
 qmux_b1,bench_lane_bytes_per_cycle,12.737
-qmux_b1,cell_area_um2,13130.8
+qmux_b1,cell_area_um2,13132.4
 qmux_b1,core_area_um2,46376.1
 qmux_b1,die_area_um2,48372.9
 qmux_b1,excepted_endpoints,440
 qmux_b1,exceptions,22
-qmux_b1,hold_slack_ns,0.001138
+qmux_b1,hold_slack_ns,0.002624
 qmux_b1,max_delays_ns,10.943
 qmux_b1,period_ns,0.943
-qmux_b1,power_mw,113.107
-qmux_b1,setup_slack_ns,0.020545
+qmux_b1,power_mw,113.104
+qmux_b1,setup_slack_ns,0.017076
 qmux_b1,synth_cells,68856
 qmux_b1,timed_endpoints,81312
-qmux_b1,wire_length_um,672585
+qmux_b1,wire_length_um,672322

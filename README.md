@@ -8,96 +8,93 @@ the transport-block size and streams each block to the channel encoder. Three
 lanes work side by side at 1.06 GHz (943 ps at the slow corner), with eight
 256x128 buffer banks and two 256x64 list macros. The SoC places two copies.
 
-<img src="runs/r32_route_layout.png" alt="Cell density of run r32's routed layout" width="200">
+<img src="runs/r34_layout.png" alt="Cell density of run r34's final base" width="200">
 
-Cell density of run r32's routed layout, which the final base of run r33
-keeps place for place and wire for wire: the eight banks in facing pairs
-with their read registers in columns beside them, the list macros east of
-them, lanes 0 and 1 in the north strip and lane 2 in the south. The layout
-is routed and drawn, but not signed off.
+Cell density of the final base `eco_hold` (run r34): the eight banks in
+facing pairs with their read registers in columns beside them, the list
+macros east of them, lanes 0 and 1 in the north strip and lane 2 in the
+south. It is run r32's placement and routing with run r33's
+threshold-voltage swaps and run r34's 14 added cells (10 slew buffers, 4
+hold cells) and the 29 nets they changed.
 
 ## Status
 
-The block is **not signed off**. Commit 403d540 mends the register bridge
-at power-up (design review S9), so the block was laid out anew in run r32
-(runs/r32_powerup_mend.rst), by `make signoff` in a new worktree at 403d540
-with an empty build folder. There the timing ECO round was not kept and
-the routed variant missed hold at FF and the slew limit. Run r33
-(runs/r33_vt_repair.rst) extends the threshold-voltage swap stage to mend
-slew and hold as well as setup without touching a wire (commits e375fd6
-and ccc78da) and runs the steps of `make signoff` after the ECO round by
-hand on r32's build folder. The figures below come from r33, on r32's
-layout; the flow files before the swap are those of 403d540, and the
-commits after ccc78da change documents, run records, `runs/signoff.csv`
-and `signoff/pending`.
+The base is **signed off**; B1 is **not**. The figures below come from run
+r34 (runs/r34_slew_hold_rounds.rst), which ran the steps of `make signoff`
+after the threshold-voltage swap by hand on the build folder of runs r32
+and r33, at the flow files of commit b2291c7 (the RTL of 403d540); the
+later commits change documents, run records, `runs/signoff.csv`,
+`signoff/pending`, `scripts/spare_map.txt` and the default variant of
+`make views`. No
+`make signoff` from a clean checkout of these flow files has run.
 
-Sign-off of the final base `eco_vt` (`signoff run signoff/qmux.toml -D
-variant=eco_vt --record`) gives SIGNOFF OPEN: 27 checks pass, and only
-electrical is open (pending): 7 pins over the 320 ps slew limit at SS
-(worst 332.8 ps) and 9 at FF (worst 323.2 ps), whose drivers already have
-the super-low threshold voltage or have no such twin. Setup (+20.6 ps at SS), hold (+1.1 ps at FF), the port
-skew (45.9 ps at FF against 47.15 ps), routing, DRC, LVS, IR drop,
-crossings, equivalence and the gate-level simulations pass. Scan shift and
-the four-state reset check pass, and the target check misses only
-utilization with spares (56.1% against 50 to 54%, design review L2).
+Sign-off of the final base `eco_hold` (`signoff run signoff/qmux.toml -D
+variant=eco_hold --record`) gives SIGNOFF PASS: 28 checks pass and none is
+open. Setup is met by 17.1 ps at SS, hold by 2.6 ps at FF, the slew limit
+at every corner (worst 318.3 ps at FF), the port skew by 1.1 ps at FF
+(46.0 ps against 47.15 ps); routing, DRC, LVS, IR drop, crossings,
+equivalence and the gate-level simulations pass. Scan shift and the
+four-state reset check pass, and the target check misses only utilization
+with spares (56.1% against 50 to 54%, design review L2).
 
-The B1 respin ran on the final base in r33 (`make eco-b1
-B1_BASE_VARIANT=eco_vt` at ccc78da, flow/eco_b1.tcl with the spare map it
-wrote): 44 spare cells, 202 nets routed again. Its
-sign-off (`signoff run signoff/qmux_b1.toml -D base=eco_vt --record`)
-gives SIGNOFF OPEN: 26 checks pass; open: electrical (the base's slew
-pins), routing (12 corner-spacing faults between rerouted and held wires)
-and drc (5 corner-to-corner markers on M3), design review S6. Setup, hold,
-the port skew, frozen, equivalence, LVS and IR drop pass; scan shift, the
-reset check and the GDS XOR (17 layers below M1 equal) pass. The release
-runs give SIGNOFF FAIL on electrical (base) and on routing, drc and
-electrical (B1), so no release candidate passes. The hand-off views of both
-revisions are built and pass `make views-check`; they serve integration
-trials only.
+The B1 respin ran on the final base in r34 (`make eco-b1
+B1_BASE_VARIANT=eco_hold`, flow/eco_b1.tcl with the spare map it wrote):
+44 spare cells, 199 nets routed again. Its sign-off (`signoff run
+signoff/qmux_b1.toml -D base=eco_hold --record`) gives SIGNOFF OPEN: 27
+checks pass; open: routing (11 corner-spacing faults between rerouted and
+held wires) and drc (4 corner-to-corner markers on M3), design review S6.
+Electrical (no pin over the slew limit), setup, hold, the port skew,
+frozen, equivalence, LVS and IR drop pass; scan shift, the reset check and
+the GDS XOR (17 layers below M1 equal) pass. The release run of the base
+(`signoff run signoff/qmux.toml -D variant=eco_hold --release`) gives
+SIGNOFF PASS; B1 has no release run, since its open items fail the release
+bars. The hand-off views of both revisions are built and pass `make
+views-check`; the B1 views serve integration trials only.
 
 runs/README.rst lists every run, and doc/design_review.rst every open case.
 
 | Target | Specification | Base: measured | Run | B1 |
 |---|---|---|---|---|
-| Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload`, r33 | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
+| Throughput, random-grant workload | at least 8 bytes per cycle per lane | 14.06 per lane, 42.18 in all (RTL) | bench `workload`, r34 | 12.74 per lane, 38.21 in all (B1 RTL, threshold 3) |
 | Lanes | 3 or 4, nearest 50,000 cells | 3 | r01 | 3 |
-| Cells | about 50,000 | 69,086 after synthesis, 79,811 placed with spares, hold cells and tree | r32 | 68,856 in the B1 synthesis; no cell added |
-| core_clk at SS, setup | 943 ps | met, +20.6 ps (lane 2's `word_read_q[1]` to `stage_data_q[17]`), +109.6 ps at TT, +148.3 ps at FF | r33 | met, +20.5 ps |
-| Hold at FF | met | met, +1.1 ps (lane 1's `stage_data_q[68]` to lane 0's `entry_q[23]` scan input); +4.3 ps at SS, +3.6 ps at TT | r33 | met, +1.1 ps (+4.4 ps at SS, +3.6 ps at TT) |
-| Slew | 320 ps | missed on 7 pins at SS (worst 332.8 ps), 9 at FF (worst 323.2 ps), none at TT; capacitance met | r33 | the base's pins: 7 at SS (worst 333.2 ps), 9 at FF |
-| Clock slew at TT (L4) | 60 ps | met, 45.7 ps | r33 | met, 45.7 ps |
-| Port skew | within 5% of the period (47.15 ps) of the mean | met, 41.3 ps at SS, 42.1 ps at TT, 45.9 ps at FF, no port register outside | r33 | met, 41.3 ps at SS, 42.0 ps at TT, 45.9 ps at FF |
-| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); in sign-off the worst setup path at SS is internal (+20.6 ps, r33) | r17, r33 | met |
-| Utilization with spares | 50 to 54% | 56.1% (`make check-targets` on the base) | r33 | no cell added |
-| Hold cells | about 3,000 | 3,636 | r32 | no cell added |
-| Macro clock advance at FF (R7) | at least 60 ps | 112.5 ps least over the issue registers (target check, extracted); 81.4 ps on the flow's estimate | r33 | clock tree kept |
+| Cells | about 50,000 | 69,086 after synthesis, 79,825 placed with spares, hold cells and tree | r32, r34 | 68,856 in the B1 synthesis; no cell added |
+| core_clk at SS, setup | 943 ps | met, +17.1 ps (lane 1's `step_read_q[1]` to `stage_data_q[17]`), +109.7 ps at TT, +148.8 ps at FF | r34 | met, +17.1 ps |
+| Hold at FF | met | met, +2.6 ps (bank 2's `read_data[4]` to lane 1's `word_q[4]`); +4.7 ps at SS, +3.6 ps at TT | r34 | met, +2.6 ps (+4.7 ps at SS, +3.7 ps at TT) |
+| Slew | 320 ps | met at every corner: worst 307.5 ps at SS, 297.0 ps at TT, 318.3 ps at FF; capacitance met | r34 | met at every corner (the base's worst pins) |
+| Clock slew at TT (L4) | 60 ps | met, 45.7 ps | r34 | met, 45.7 ps |
+| Port skew | within 5% of the period (47.15 ps) of the mean | met, 41.3 ps at SS, 42.2 ps at TT, 46.0 ps at FF, no port register outside | r34 | met, 41.4 ps at SS, 42.2 ps at TT, 46.1 ps at FF |
+| Encoder ready (L3) | at least 20 ps of setup slack at global route | 26 to 28 ps on the specification's budget at global route (r17); in sign-off the worst setup path at SS is internal (+17.1 ps, r34) | r17, r34 | met |
+| Utilization with spares | 50 to 54% | 56.1% (`make check-targets` on the base) | r34 | no cell added |
+| Hold cells | about 3,000 | 3,640 | r34 | no cell added |
+| Macro clock advance at FF (R7) | at least 60 ps | 112.7 ps least over the issue registers (target check, extracted); 81.5 ps on the flow's estimate | r34 | clock tree kept |
 | Outline | 155.52 x 311.04 um (locked) | 155.52 x 311.04 um | r32 | kept |
-| Spare cells | at least 3% of cell area, every flop within 25 um | 3.05% (262 groups), largest 16.3 um | r33 | 44 spares used (21 for Change A, 23 for Change B) |
-| Vt mix | SLVT at most 25% of cells | 3.4% (2,717 of 79,811) | r33 | kept |
-| Stop-flag slack (B1 site) | at least 60 ps in base | `bank_req_valid` 155.8, 148.9 and 138.4 ps at SS in lanes 0, 1 and 2 (sign-off's timing of the base) | r33 | changed: `bank_req_valid` +101.0, +94.6 and +98.9 ps at SS in lanes 0, 1 and 2 |
-| Coverage | 90% of lines and branches | 100% (748 lines) and 100% (231 branches) | CI, r33 | |
-| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, CI and r33 | |
-| Scan | eight chains balanced within one flop | 8 chains of 2,455 and 2,456 flops, one lockup latch, a buffer at each scan output; shift simulation and the four-state reset check pass | r33 | shift simulation and reset check pass |
-| Crossings | clean | passes, with the second synchronizer of `cfg_rst_n` | r33 | passes |
-| Detailed route | clean | clean after eight passes in 88 minutes (r32); the ECO round's route of every net clean after eight passes in 79.9 minutes (round not kept, r32); the swap changes no wire (r33) | r32, r33 | 202 nets rerouted (167 in the first route, clean in the router's view), mend checks 40, 18 and 13; 12 routing faults against the held wiring in sign-off |
-| DRC | clean | passes | r33 | 5 markers (corner-to-corner spacing on M3) |
-| LVS | clean | passes | r33 | passes |
-| IR drop | at most 2% per rail | VDD 0.90%, VSS 0.84% | r33 | VDD 0.89%, VSS 0.84% |
+| Spare cells | at least 3% of cell area, every flop within 25 um | 3.05% (262 groups), largest 16.3 um | r34 | 44 spares used (21 for Change A, 23 for Change B) |
+| Vt mix | SLVT at most 25% of cells | 3.4% (2,725 of 79,825) | r34 | kept |
+| Stop-flag slack (B1 site) | at least 60 ps in base | `bank_req_valid` 155.8, 148.9 and 138.4 ps at SS in lanes 0, 1 and 2 (sign-off's timing of the base) | r34 | changed: `bank_req_valid` +101.0, +94.4 and +98.9 ps at SS in lanes 0, 1 and 2 |
+| Coverage | 90% of lines and branches | 100% (748 lines) and 100% (231 branches) | CI, r34 | |
+| Mutants | at least 85% of all and 70% of control mutants caught | 29 of 30 (96.7%) and 20 of 20 (100%); the one survivor (TRUNC_N bit 18) listed in tb/README.rst | mutant run at ef4272c, CI and r34 | |
+| Scan | eight chains balanced within one flop | 8 chains of 2,455 and 2,456 flops, one lockup latch, a buffer at each scan output; shift simulation and the four-state reset check pass | r34 | shift simulation and reset check pass |
+| Crossings | clean | passes, with the second synchronizer of `cfg_rst_n` | r34 | passes |
+| Detailed route | clean | clean after eight passes in 88 minutes (r32); the slew and hold rounds' routes of their 21 and 8 changed nets on the routed database clean after four and two passes (r34) | r32, r34 | 199 nets rerouted (167 in the first route, clean in the router's view), mend checks 37, 17 and 12; 11 routing faults against the held wiring in sign-off |
+| DRC | clean | passes | r34 | 4 markers (corner-to-corner spacing on M3) |
+| LVS | clean | passes | r34 | passes |
+| IR drop | at most 2% per rail | VDD 0.90%, VSS 0.84% | r34 | VDD 0.89%, VSS 0.84% |
 | Metal-only respin | cells, clock tree and layers up to V0 kept | | | frozen, equiv and rtl pass; GDS XOR equal on the 17 layers up to V0 |
-| Power | | 113.9 mW on the workload | r33 | 113.1 mW on the workload |
+| Power | | 113.9 mW on the workload | r34 | 113.1 mW on the workload |
 
 What is closed: the specification and interface (doc/), the reference model
 and its cases, the Murphi models, the full RTL at three lanes, the bench
 with its runs, the unit benches (the power-up bench among them), the B1
-bench, coverage and mutants in CI, the constraints of both modes, and, in
-run r33's sign-off of the final base, the netlist checks (size, structure,
-equiv, rtl, gatesim), setup and hold at every corner, the port skew,
-crossings, placement, macros, grid, routing, DRC, LVS, IR drop, power,
-corners, parasitics, sdc, constrained and exceptions. What is open: slew on
-the base (16 pins at SS and FF, signoff/pending), utilization with spares
-(56.1% against 50 to 54%, design review L2), B1's route and DRC faults against the held wiring (design review S6), the
-release of both revisions and the
-cases listed in doc/design_review.rst.
+bench, coverage and mutants in CI, the constraints of both modes, and the
+final base: run r34's sign-off and release run of `eco_hold` pass every
+check (netlist checks, setup, hold and slew at every corner, the port
+skew, crossings, placement, macros, grid, routing, DRC, LVS, IR drop,
+power, corners, parasitics, sdc, constrained, exceptions and the record).
+What is open: B1's route and DRC faults against the held wiring (design
+review S6, signoff/pending), so B1 is not signed off; utilization with
+spares (56.1% against 50 to 54%, design review L2); a `make signoff` from
+a clean checkout of the current flow files; and the cases listed in
+doc/design_review.rst.
 
 ## RTL freeze
 
@@ -129,8 +126,8 @@ at 403d540, from run r32 on, which lays the block out anew.
 | `make cases` | Regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | The flow in build/flow (flow/README.rst) |
 | `make gds` | The back end in the variant `route`: scan chains, clock tree, global and detailed route, fill and GDS (hours) |
-| `make signoff` | `make gds`, then sign-off's extraction of the routed variant, one timing ECO round on it (variant `eco`; the routed variant if the round is not kept or fails; not run again while its inputs' content is unchanged), the threshold-voltage swap that mends slew, setup and hold on that variant's sign-off parasitics (variant `eco_vt`, the final base), `signoff run signoff/qmux.toml --record` and the project's own scripts on the final base (scan shift, four-state reset check, target check), then the B1 respin on it: `make b1-synth eco-b1`, `signoff run signoff/qmux_b1.toml --record`, scan shift and reset check on the B1 netlist, the GDS XOR with its failing case, and the spare map |
-| `make eco` | The timing ECO stage on a routed variant, with sign-off's parasitics (flow/README.rst) |
+| `make signoff` | `make gds`, then sign-off's extraction of the routed variant, one timing ECO round on it (variant `eco`; the routed variant if the round is not kept or fails; not run again while its inputs' content is unchanged), the threshold-voltage swap that mends slew, setup and hold on that variant's sign-off parasitics (variant `eco_vt`), a slew round and a hold round that route only their changed nets on the routed database, each on sign-off's parasitics of its base (variants `eco_slew` and `eco_hold`, the final base; `eco_vt` if the hold round is not kept or either fails), `signoff run signoff/qmux.toml --record` and the project's own scripts on the final base (scan shift, four-state reset check, target check), then the B1 respin on it: `make b1-synth eco-b1`, `signoff run signoff/qmux_b1.toml --record`, scan shift and reset check on the B1 netlist, the GDS XOR with its failing case, and the spare map |
+| `make eco` | The timing ECO stage on a routed variant, with sign-off's parasitics; `ECO_ROUTE_MODE=changed` routes only the changed nets on the routed database (flow/README.rst) |
 | `make eco-vt` | The threshold-voltage swap on a routed variant, with sign-off's parasitics: mends slew, setup and hold with no place or wire change (flow/README.rst) |
 | `make eco-b1` | The B1 metal-only ECO on the base's final database, as variant `b1` |
 | `make views` | The hand-off views of base and B1: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per corner, SDC per mode (doc/integration.rst) |
