@@ -282,7 +282,7 @@ if {$::env(ECO_ROUTE_MODE) eq "changed"} {
   # The tree's nets keep the non-default rule (double spacing) that the
   # tree builder gave them. Read back from the database, their wires break
   # it wherever the router had tapered them to the default rule at their
-  # pins: run r34's first attempt, with the rules on, found 508 spacing
+  # pins: run r34's slew round, with the rules on, found 508 spacing
   # markers on M2 and 98 on M1 after its second pass, all between clock
   # nets and the rails or their own gates, where sign-off's DRC finds no
   # fault on the same wires (run r33). The rules are taken off every net

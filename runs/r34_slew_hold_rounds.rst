@@ -46,7 +46,8 @@ edit session.
   and inserted 9 buffers: a ``BUFx24`` on ``net9750``, and ``BUFx2`` (SLVT)
   repeaters on ``net10081``, ``_052980_`` and six bank 2 read-data nets
   (``_016115_``, ``_016116_``, ``_016139_``, ``_016140_``, ``_016141_``,
-  ``_016147_``), five of which were under the limit but over the target.
+  ``_016147_``); six of those eight nets (five read-data nets and
+  ``_052980_``) were under the limit but over the target.
   It left ``net10287`` as it was (324.8 ps at its far loads).
 - The far-load step (``flow/eco_split.tcl``) gave ``net10287``'s four far
   loads a ``BUFx4f`` half way to them, at (65.9, 194.1) um. On the global
@@ -57,12 +58,12 @@ edit session.
   (the same pin as in r33's trial), so 21 nets were routed. The router
   left 287 violations after its first pass (7.8 minutes, the whole die),
   9 after the second, 3 after the third and none after the fourth: 23.8
-  minutes for the edit session, 36 GB peak. A comparison of the two DEF
+  minutes for the edit session, 39 GB peak. A comparison of the two DEF
   files' net sections finds 22 nets whose wires differ from ``eco_vt``'s:
   the 21 routed ones and ``net11070``, which a later pass took up beside a
-  marker. The 252 nets of the tree that have the non-default rule keep
-  their wires; the database now marks their default-width segments as
-  tapered (``TAPER`` in the DEF).
+  marker. The 255 nets with the non-default rule keep their wires; on 252
+  of them the database now marks the default-width segments as tapered
+  (``TAPER`` in the DEF), which changes no shape.
 - The flow's extraction after the round: no pin over the slew limit (16 in
   ``eco_vt``); setup +4.3 ps at WC; hold -17.3 ps at BC on three endpoints,
   the worst from bank 2's ``read_data[63]`` through a hold buffer to lane
@@ -77,8 +78,9 @@ edit session.
   42.2 and 46.0 ps at SS, TT and FF.
 
 Two earlier attempts of this round did not finish. The first, with every
-net's guides kept, was stopped before its route when the far-load step was
-added. The second (the round as above with the non-default rules left on)
+net's guides kept and no far-load step, stopped on DRT-1231 at the same pin
+and was stopped in its second attempt, before its route, when the far-load
+step was added to the script it reads. The second (the round as above with the non-default rules left on)
 ended its first pass with 894 violations and its second with 616: 508
 metal-spacing markers on M2 and 98 on M1, each between a clock net of the
 tree (root and gate output nets, which have the rule's double spacing) and
