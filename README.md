@@ -24,9 +24,9 @@ r34 (runs/r34_slew_hold_rounds.rst), which ran the steps of `make signoff`
 after the threshold-voltage swap by hand on the build folder of runs r32
 and r33, at the flow files of commit b2291c7 (the RTL of 403d540); the
 later commits change documents, run records, `runs/signoff.csv`,
-`signoff/pending`, `scripts/spare_map.txt` and the default variant of
-`make views`. No
-`make signoff` from a clean checkout of these flow files has run.
+`signoff/pending`, `scripts/spare_map.txt`, the default variant of
+`make views` and one comment in `flow/eco.tcl`. No `make signoff` from a
+clean checkout of these flow files has run.
 
 Sign-off of the final base `eco_hold` (`signoff run signoff/qmux.toml -D
 variant=eco_hold --record`) gives SIGNOFF PASS: 28 checks pass and none is
